@@ -1,0 +1,298 @@
+Rueda-DTX interface
+===================
+
+This document gives everything that is seen at the ports and through the
+register ring, fully enough to verify the block from. Data formats and the
+signal processing are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``clk_bb``
+     - in
+     - west
+     - 
+     - 562.5 MHz from the DFE
+   * - ``rst_bb_n``
+     - in
+     - west
+     - async
+     - clk_bb domain reset, active low
+   * - ``dfe_a_valid``, ``dfe_b_valid``
+     - in
+     - west
+     - clk_bb
+     - sample valid per channel
+   * - ``dfe_a_data[31:0]``, ``dfe_b_data[31:0]``
+     - in
+     - west
+     - clk_bb
+     - I in [31:16], Q in [15:0], Q1.15
+   * - ``clk_dsm``
+     - in
+     - east
+     - 
+     - 1.125 GHz from the transmit PHY PLL
+   * - ``rst_dsm_n``
+     - in
+     - east
+     - async
+     - clk_dsm domain reset, active low
+   * - ``pulse_a[3:0]``, ``pulse_b[3:0]``
+     - out
+     - east
+     - clk_dsm
+     - four pulse bits per cycle, bit 0 first
+   * - ``clk_ring``
+     - in
+     - north
+     - 
+     - 100 MHz ring clock
+   * - ``rst_ring_n``
+     - in
+     - north
+     - async
+     - clk_ring domain reset, active low
+   * - ``ring_in[7:0]``, ``ring_in_valid``
+     - in
+     - north
+     - clk_ring
+     - register ring input
+   * - ``ring_out[7:0]``, ``ring_out_valid``
+     - out
+     - north
+     - clk_ring
+     - register ring output
+   * - ``scan_clk``
+     - in
+     - north
+     - 
+     - 100 MHz test clock
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - north
+     - scan_clk
+     - 1 in shift; changes only while scan_clk is low
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - north
+     - scan_clk
+     - scan chains
+
+Inputs are timed from a ``BUFx4_ASAP7_75t_R`` driver and outputs drive 4 fF.
+DFE inputs arrive at most 710 ps and at least 50 ps after clk_bb at the port
+registers. Pulse outputs must be valid 400 ps before the next clk_dsm edge
+and held 30 ps after it. Ring and scan ports have 5 ns on their clocks.
+
+Register ring
+-------------
+
+The ring runs on clk_ring. Bytes enter on ``ring_in`` while ``ring_in_valid``
+is high and pass the node of channel A, then the node of channel B, before they
+leave on ``ring_out``. Each node adds one cycle. A packet is a run of valid
+bytes; packets are separated by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - header: [7:4] node (0 = channel A, 1 = channel B), [3] 1 = read, 0 = write, [2:0] data bytes minus one
+   * - 1
+     - register address of the first data byte
+   * - 2 onwards
+     - data bytes, one register each, the address counting up by one per byte
+
+A node passes every packet that is not addressed to it unchanged. For a write
+addressed to it, the node writes each data byte to its register as the byte
+passes, and passes the packet on unchanged. For a read, the data bytes of the
+packet are placeholders: the node replaces each with the contents of its
+register as it passes, so the answer leaves on ``ring_out`` in the same packet.
+Bytes beyond the count in the header pass unchanged and have no effect.
+Reading an undefined address returns 0 and writing one has no effect.
+
+After its reset a node discards ``ring_in`` and drives ``ring_out_valid``
+low until it has seen one idle cycle on ``ring_in_valid``, so a packet cut by
+a reset is never parsed from its middle or passed on in part.
+
+Registers
+---------
+
+Each channel's node holds the registers below. All are 8 bits. "Command" means
+that writing performs an action and reading returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - CTRL
+     - rw
+     - 0
+     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP
+   * - 0x01
+     - PLAN_INDEX
+     - rw
+     - 0
+     - [6:0] plan used at the next enable or switch
+   * - 0x02
+     - PLAN_SWITCH
+     - command
+     - 
+     - [0] = 1 switches a running channel to PLAN_INDEX
+   * - 0x03
+     - STATUS_CLEAR
+     - command
+     - 
+     - [0] = 1 clears the sticky bits of STATUS and both counters
+   * - 0x04
+     - PB_START_LO
+     - rw
+     - 0
+     - playback start word [7:0]
+   * - 0x05
+     - PB_START_HI
+     - rw
+     - 0
+     - [1:0] playback start word [9:8]
+   * - 0x06
+     - PB_END_LO
+     - rw
+     - 0
+     - playback end word [7:0]
+   * - 0x07
+     - PB_END_HI
+     - rw
+     - 0
+     - [1:0] playback end word [9:8]
+   * - 0x08
+     - TABLE_SEL
+     - rw
+     - 0
+     - [1:0] 0 playback, 1 sine, 2 band plan
+   * - 0x09
+     - TABLE_ADDR_LO
+     - rw
+     - 0
+     - table word address [7:0]
+   * - 0x0A
+     - TABLE_ADDR_HI
+     - rw
+     - 0
+     - [1:0] table word address [9:8]
+   * - 0x0B
+     - TABLE_CMD
+     - command
+     - 
+     - 1 writes STAGING to the table, 2 reads the table into READBACK; both then add one to the table address
+   * - 0x10 to 0x17
+     - STAGING
+     - rw
+     - 0
+     - 64-bit table word, byte 0x10 holds bits [7:0]
+   * - 0x18 to 0x1F
+     - READBACK
+     - r
+     - 0
+     - 64-bit word of the last accepted table read
+   * - 0x20
+     - STATUS
+     - r
+     - 0
+     - [0] RUNNING, [1] UNDERFLOW, [2] OVERFLOW, [3] GAP, [4] OVERLOAD, [5] READBACK_VALID, [6] BUSY
+   * - 0x21
+     - DROPPED_WRITES
+     - r
+     - 0
+     - dropped table writes and commands, saturating at 255
+   * - 0x22
+     - REFUSED_READS
+     - r
+     - 0
+     - refused table reads, saturating at 255
+   * - 0x23
+     - ACTIVE_PLAN
+     - r
+     - 0
+     - [6:0] index of the plan in force
+   * - 0x28 to 0x2F
+     - ACTIVE_WORD
+     - r
+     - 0
+     - the 64-bit plan word in force, byte 0x28 holds bits [7:0]
+
+Address bits above the table's size are ignored: the sine table uses
+``[7:0]`` and the band-plan table ``[6:0]``.
+
+RUNNING is 1 from the first sample written into the FIFO until the channel is
+disabled or stopped by an underflow or overflow. UNDERFLOW, OVERFLOW, GAP and
+OVERLOAD are sticky: GAP is set when clk_dsm reads a word whose gap flag is
+set. BUSY is 1 while a table command or a plan switch is in progress, while the
+channel is starting, and while the reset hub is busy.
+
+Outcomes when requests meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Table write to an enabled channel
+     - Dropped, DROPPED_WRITES counts one, the table is unchanged.
+   * - Table read of the playback or sine table of an enabled channel
+     - Refused, READBACK_VALID = 0, REFUSED_READS counts one, READBACK keeps its old word.
+   * - Table read of the band-plan table while the channel runs
+     - Served. The ring domain orders it with plan reads, so neither disturbs the other.
+   * - Table command or PLAN_SWITCH while BUSY
+     - Ignored. A table command is counted in DROPPED_WRITES; a switch is not counted.
+   * - PLAN_SWITCH while the channel is disabled
+     - Ignored. The next enable uses PLAN_INDEX.
+   * - Plan switch against traffic
+     - FCW, PHASE and GAIN change from one sample to the next, and the notch from the matching modulator step; no sample is lost or repeated.
+   * - ENABLE written while BUSY (reset hub busy or a start in progress)
+     - Ignored; CTRL keeps its old value.
+   * - STATUS_CLEAR in the same cycle as a new error or a counted drop
+     - The new error wins: the sticky bit stays set, or the counter reads 1.
+   * - Register write and read of one address in one packet
+     - Not possible; a packet either writes or reads.
+   * - Two nodes addressed by one packet
+     - Not possible; a packet has one node number.
+   * - A request in the first cycle after a reset ends
+     - A ring packet that starts in the first cycle after ``rst_ring_n`` ends is discarded, since the node has not yet seen an idle cycle. A packet that starts after an idle cycle is served. ENABLE is ignored until BUSY clears.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_ring_n``
+     - All registers return to their reset values, both channels are disabled, every crossing is cleared in all three domains, the tables keep their contents.
+   * - ``rst_bb_n``
+     - Both channels are disabled (CTRL.ENABLE reads 0), every crossing is cleared in all three domains, STATUS.BUSY is 1 until the hub releases. Other ring registers keep their values.
+   * - ``rst_dsm_n``
+     - As ``rst_bb_n``. The pulse outputs read 0000 from the first clk_dsm cycle of the reset.
+
+Tables keep their contents through every reset. The model's state after any
+reset is that of a disabled channel.

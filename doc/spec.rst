@@ -1,0 +1,546 @@
+Rueda-DTX specification
+=======================
+
+Rueda-DTX is one hard block of the radio-unit transmit chip. It holds two
+identical transmit channels, A and B. Each channel takes a 562.5 MS/s complex
+baseband stream, offsets it in frequency with a table-driven NCO, doubles its
+rate with a half-band interpolator and turns I and Q into single-bit streams
+with a cascade of a fourth-order 3-bit and a second-order single-bit bandpass
+delta-sigma modulator. A quarter-rate mixer interleaves I, Q, -I and -Q into
+four pulse bits per 1.125 GHz cycle, a 4.5 Gb/s stream per channel centred on
+1.125 GHz. The block is implemented flat in ASAP7 as one level, ``rueda_dtx``.
+
+The ports and the register ring are described in the interface document, and
+the derivations of the floorplan, clock and power budgets are in the
+implementation plan. This document is the reference for the RTL, the reference
+model and the testbench. Every arithmetic step below is exact: the model and
+the RTL must agree bit for bit.
+
+Conventions
+-----------
+
+All numbers are two's complement unless marked unsigned. ``x >>> s`` is an
+arithmetic shift right, which rounds towards minus infinity, and
+``floor(x / 2^s)`` means the same. ``sat_w(x)`` clamps ``x`` to the range of a
+``w``-bit signed number. ``Qm.f`` is a signed fixed-point number with ``m``
+integer bits including the sign and ``f`` fractional bits.
+
+Sample ``n`` of a channel is the ``n``-th sample taken after the channel has
+started (``n = 0, 1, 2, ...``). Modulator step ``m`` is the ``m``-th clk_dsm
+cycle after the modulators have started. Values with a negative index are
+zero unless a start value is given.
+
+Data flow of one channel
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Domain
+     - Output per sample or step
+   * - Source (DFE input or playback)
+     - clk_bb
+     - I and Q, 16 bits each, and the gap flag
+   * - NCO and complex mixer with gain
+     - clk_bb
+     - I and Q, 22 bits
+   * - I/Q alignment
+     - clk_bb
+     - I delayed by 5 1/8 samples, Q by 5 samples
+   * - Two-clock FIFO
+     - clk_bb to clk_dsm
+     - 46-bit word, written every clk_bb cycle, read every second clk_dsm cycle
+   * - Half-band interpolator
+     - clk_dsm
+     - one 22-bit I and Q value per step
+   * - Fourth-order 3-bit modulator
+     - clk_dsm
+     - one level in {-7, -5, ..., 7} per step, for I and for Q
+   * - Second-order single-bit modulator
+     - clk_dsm
+     - one bit per step, for I and for Q
+   * - Quarter-rate mixer
+     - clk_dsm
+     - ``pulse_X[3:0]`` per step
+
+A channel produces exactly one sample per clk_bb cycle while it runs, and the
+modulators take exactly two steps per sample. clk_bb and clk_dsm are
+frequency-locked at 2:1 with an unknown phase, so the FIFO level stays steady.
+
+Source
+------
+
+The DFE source registers ``dfe_X_valid`` and ``dfe_X_data`` at the west edge.
+``dfe_X_data[31:16]`` is I and ``[15:0]`` is Q, each Q1.15. In every clk_bb
+cycle of a running channel the registered pair becomes one sample. A cycle
+without valid gives the sample I = Q = 0 with the gap flag set.
+
+The playback source replays the 1,024 64-bit words of the playback table
+(2,048 samples). Word ``w`` holds two samples: bits ``[31:0]`` come first and
+``[63:32]`` second, each in the DFE format. Word ``w`` lives in playback SRAM
+``w[9:8]`` at row ``w[7:0]``. Playback starts at word ``PB_START`` and steps the
+word address by one (modulo 1,024) until it has played word ``PB_END``. With
+``LOOP`` set it then continues at ``PB_START``; without it every later sample is
+zero with the gap flag set. Sample 0 of the channel is the first sample of word
+``PB_START``, with no gap before it. Playback reads one word every second cycle.
+
+NCO
+---
+
+The NCO holds a 24-bit phase accumulator. With ``FCW(n)`` the frequency word
+and ``PHASE(n)`` the phase offset in force for sample ``n``::
+
+    acc(0)     = 0
+    acc(n + 1) = (acc(n) + FCW(n)) mod 2^24
+    p(n)       = (acc(n)[23:14] + PHASE(n)) mod 1024
+
+The accumulator keeps running through a plan switch, so the switch is phase
+continuous apart from the change of phase offset. ``p[9:8]`` is the quadrant
+and ``p[7:0]`` the row of the quarter-wave table. Row ``k`` of the table holds
+a sine value in bits ``[31:16]`` and a cosine value in ``[15:0]``. Software
+loads the table; the intended contents are
+``round(32767 cos(2 pi k / 1024))`` and ``round(32767 sin(2 pi k / 1024))``,
+but the datapath uses whatever the table holds. With ``C`` and ``S`` the table
+values of row ``p[7:0]``, the folded cosine and sine are 17-bit values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - c
+     - s
+   * - 0
+     - C
+     - S
+   * - 1
+     - -S
+     - C
+   * - 2
+     - -C
+     - -S
+   * - 3
+     - S
+     - -C
+
+Complex mixer and gain
+----------------------
+
+The mixer rotates the sample by ``-2 pi p / 1024``::
+
+    mi = I c + Q s
+    mq = Q c - I s
+    ri = (mi + 2^14) >>> 15
+    rq = (mq + 2^14) >>> 15
+    oi = sat_22((ri GAIN + 8) >>> 4)
+    oq = sat_22((rq GAIN + 8) >>> 4)
+
+``GAIN`` is the plan's 10-bit unsigned gain (512 is unity). A full-scale input
+at unity gain gives about 2^20, which the modulator sees as amplitude 4.
+
+Sign convention. A positive frequency word ``FCW`` moves a baseband tone at
+``f`` to ``f - FCW x 562.5 MHz / 2^24``, and the quarter-rate mixer places a
+baseband tone at ``f`` on ``1.125 GHz - f``. A positive frequency word
+therefore lands the signal above 1.125 GHz, at
+``1.125 GHz + FCW x 562.5 MHz / 2^24``. The range of the block is
+``|FCW| <= 5,965,232`` (200 MHz).
+
+I/Q alignment
+-------------
+
+The quarter-rate mixer sends Q one pulse bit (222 ps) after I of the same
+step. Without correction this leaves an image at the mirror frequency about
+1.125 GHz, about -17 dBc for a tone at +200 MHz (the reference thesis, section
+2.2.4, derives the image of quarter-rate upconversion). The alignment stage
+delays I by one eighth of a sample more than Q::
+
+    ai(n) = sat_22((sum_{j=0..11} H_j oi(n - j) + 2^15) >>> 16)
+    aq(n) = oq(n - 5)
+
+with the 12 fixed coefficients
+
+``H = -58, 317, -947, 2338, -6055, 63343, 9049, -3633, 1728, -764, 268, -50``
+
+(a Kaiser-windowed fractional delay of 5.125 samples, beta 5, sum 65,536).
+The model gives the residual image in the section on model results.
+
+FIFO
+----
+
+Word layout, 46 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45
+     - gap flag
+   * - 44
+     - plan tag
+   * - 43:22
+     - I, ``ai(n)``
+   * - 21:0
+     - Q, ``aq(n)``
+
+The gap flag and plan tag of word ``n`` are those of sample ``n - 5``, so
+they travel with Q through the alignment stage. The FIFO is the 32x46
+two-clock register file. The write side writes word
+``n`` in every clk_bb cycle of a running channel. The read side starts once its
+view of the level reaches 16 and then reads one word every second clk_dsm cycle
+without gaps. Binary pointers of 6 bits cross as Gray codes through two-flop
+synchronizers. A write into a full FIFO sets the sticky OVERFLOW bit and a read
+from an empty FIFO sets the sticky UNDERFLOW bit; after either, that side stops
+and the channel must be disabled and enabled again. Each side holds its pointer
+at zero while its channel is not running and while the reset hub holds its
+domain.
+
+Half-band interpolator
+----------------------
+
+The interpolator doubles the rate of I and Q. With ``x(n)`` the 22-bit values
+read from the FIFO, ``K = (INTERP_TAPS + 1) / 4`` and the coefficients ``G_i``
+of the table below, step ``m`` of the modulators gets::
+
+    z(2n)     = x(n - K)
+    z(2n + 1) = sat_22((sum_{i=1..K} G_i (x(n - K + i) + x(n - K + 1 - i)) + 2^15) >>> 16)
+
+Phase 0 is the delayed input (the half-band's centre tap of 1/2 times the
+interpolation gain of 2) and phase 1 a symmetric FIR of ``2K`` taps. The
+coefficients are a Kaiser-windowed half-band, rounded to 16 fractional bits,
+with ``G_1`` adjusted so that every set sums to 32,768 (unity gain at DC).
+``INTERP_TAPS`` is a parameter of ``dtx_channel`` in {19, 23, 27, 31, 35, 39,
+43}; the stop-band column is the worst gain from 362.5 MHz to 562.5 MHz, which
+is where the image of a signal at up to 200 MHz falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - K
+     - G_1 ... G_K
+     - Stop band
+   * - 19
+     - 5
+     - 40867, -11594, 4917, -1930, 508
+     - -47.5 dB
+   * - 23
+     - 6
+     - 40996, -11859, 5285, -2317, 837, -174
+     - -52.9 dB
+   * - 27
+     - 7
+     - 41088, -12081, 5593, -2641, 1113, -364, 60
+     - -59.2 dB
+   * - 31
+     - 8
+     - 41145, -12264, 5849, -2914, 1351, -536, 158, -21
+     - -68.5 dB
+   * - 35
+     - 9
+     - 41205, -12416, 6063, -3145, 1559, -693, 257, -69, 7
+     - -76.3 dB
+   * - 39
+     - 10
+     - 41261, -12582, 6300, -3404, 1796, -878, 379, -135, 34, -3
+     - -84.0 dB
+   * - 43
+     - 11
+     - 41298, -12683, 6446, -3568, 1953, -1008, 473, -193, 64, -15, 1
+     - -92.6 dB
+
+The plan tag of ``x(n)`` travels with phase 0, so ``z(2n)`` carries the tag
+of ``x(n - K)``.
+
+Notch coefficient
+-----------------
+
+Both modulators are notched at the offset ``f`` with
+``a = -2 cos(2 pi f / 1.125 GHz)``. The plan word holds ``a`` as a 20-bit
+Q2.18 number, so software keeps full precision. When the clk_bb side applies a
+plan it forms the two coefficients that the modulators use::
+
+    A  = sat_14((a20 + 32) >>> 6)          Q2.12, a = A / 4096
+    A2 = (A A + 2048) >>> 12               unsigned 15 bits, a^2 = A2 / 4096
+
+The clk_dsm side never multiplies two variables. Every product of a state by
+``A`` or ``A2`` is a sum of shifted copies selected by the coefficient's
+radix-4 signed digits, which are decoded when the coefficients are loaded.
+Products with an output level use per-plan constants, selected by the level.
+
+Below, ``mul(x, C) = floor(x C / 4096)`` for a state ``x`` and a coefficient
+``C`` in {A, A2}. Modulator states are Q.10 integers (the value times 1,024).
+
+Fourth-order 3-bit modulator
+----------------------------
+
+The noise transfer function is
+
+    NTF4(z) = (1 + a z^-1 + z^-2)^2 / (1 + (a/2) z^-1 + z^-2 / 4)^2
+
+Its zeros are the tunable notch of the reference thesis (section 5.2.2), taken
+twice. The poles at radius 1/2 bound the gain outside the band near 3, which
+an eight-level quantizer can absorb at every offset from 0 to 200 MHz. With
+``N(z) = 1 + n1 z^-1 + ... + n4 z^-4`` and ``D(z)`` the numerator and
+denominator, the loop filter ``(D - N) / N`` has the coefficients::
+
+    n1 = 2a,    n2 = a^2 + 2,          n3 = 2a,    n4 = 1
+    m1 = -a,    m2 = -(3a^2/4 + 3/2),  m3 = -7a/4, m4 = -15/16
+
+and runs in direct form on the error ``r = u - y``. The quantizer input is
+``v = u + x1`` with ``x1 = (D - N) / N applied to r``. Only the term
+``-m1 y(m - 1) = a y(m - 1)`` of ``x1(m)`` depends on the last output, so the
+rest is computed a step ahead into the register ``X1H``.
+
+Input, Q4.10 in 14 bits::
+
+    u(m) = z(m) >>> 8
+
+State at start and after an overload clear::
+
+    X1H = 0, x1(m-1) = x1(m-2) = x1(m-3) = 0,
+    u(m-1) = u(m-2) = u(m-3) = 0, y(m-1) = y(m-2) = y(m-3) = +1
+
+Step ``m``, with ``Y = y(m - 1)``::
+
+    K1(Y)    = floor(A Y / 4)
+    x1(m)    = X1H + K1(Y)
+    s        = sat_12((u(m) + X1H) >>> 4)
+    k        = K1(Y) >>> 4
+    vq       = s + k                                  (the 12-bit add)
+    y(m)     = clamp(2 floor(vq / 128) + 1, -7, +7)
+    over(m)  = (vq >= 512) or (vq < -512)
+
+    G(Y)     = floor(5 A2 Y / 16) - 1536 Y
+    r2       = u(m-2) - 1024 y(m-2)
+    r3       = u(m-3) - 1024 y(m-3)
+    X1H'     = - mul(u(m), A)
+               - floor(3 mul(u(m-1), A2) / 4) - floor(3 u(m-1) / 2)
+               - floor(7 mul(r2, A) / 4)
+               - floor(15 r3 / 16)
+               - 2 mul(X1H, A)
+               - G(Y)
+               - mul(x1(m-1), A2) - 2 x1(m-1)
+               - 2 mul(x1(m-2), A)
+               - x1(m-3)
+
+``X1H'`` is ``X1H`` for step ``m + 1``. ``X1H``, ``x1`` and every sum are
+16-bit registers that wrap. The loop that limits the clock is the quantizer
+loop: from the ``y`` register through the selection of ``K1(Y)`` (one of eight
+per-plan constants), the 12-bit add and the decision back to ``y``. The
+``X1H`` update is a second one-cycle loop with one product of ``X1H``.
+
+Second-order single-bit modulator
+---------------------------------
+
+The second stage takes the 3-bit stream as its input and has the noise
+transfer function ``NTF2(z) = 1 + a z^-1 + z^-2``, the reference thesis's
+second-order notch (section 5.2.2). Its output levels are ``+-16`` in the
+units of the first stage, so its input never exceeds 7/16 of full scale. The
+loop filter is ``(1 - NTF2) / NTF2`` in direct form.
+
+Input, step ``m``::
+
+    w(m) = 1024 y(m)
+
+State at start and after an overload clear::
+
+    XH = 0, x(m-1) = 0, w(m-1) = 0, b(m-1) = +16
+
+Step ``m``, with ``B = b(m - 1)`` in {+16, -16}::
+
+    K2(B)    = floor(A B / 4)
+    x(m)     = XH + K2(B)
+    s        = sat_12((w(m) + XH) >>> 6)
+    k        = K2(B) >>> 6
+    vq       = s + k                                  (the 12-bit add)
+    b(m)     = +16 if vq >= 0 else -16
+    over(m)  = (vq >= 1024) or (vq < -1024)
+
+    XH'      = - mul(w(m), A) - w(m-1) + 1024 B - mul(XH, A)
+               - floor(A2 B / 4) - x(m-1)
+
+``XH``, ``x`` and every sum are 18-bit registers that wrap. The feedback
+select is plus or minus one per-plan constant.
+
+Overload
+--------
+
+Each stage counts steps with ``over(m)`` set in a row. When the count reaches
+64 in step ``m``, the stage's state is set to its start values after step
+``m`` (its output for step ``m`` stands), the count returns to zero and the
+sticky status bit OVERLOAD is set. A step without ``over`` clears the count.
+The two stages and the I and Q paths count apart.
+
+Quarter-rate mixer
+------------------
+
+With ``bi(m)`` and ``bq(m)`` the single-bit outputs of the I and Q paths
+(1 for +16)::
+
+    pulse_X[3:0] = {~bq(m), ~bi(m), bq(m), bi(m)}
+
+Bit 0 is sent first, so the serial order is I, Q, -I, -Q
+(the reference thesis, section 7.3.1). While a channel does not run its
+pulse outputs are 0000, a value that a running channel never produces. The
+outputs are registered at the east edge.
+
+Band plans
+----------
+
+A band plan is one 64-bit word of the band-plan table (128 words, 128x64 SRAM
+in the clk_ring domain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:40
+     - FCW, frequency word, signed
+   * - 39:30
+     - PHASE, phase offset, unsigned (1024 = one turn)
+   * - 29:20
+     - GAIN, unsigned (512 = unity)
+   * - 19:0
+     - a, notch coefficient, Q2.18
+
+Software computes ``a`` from the same offset as FCW, so that the notch sits on
+the signal.
+
+The plan in force is applied in two places. The clk_bb side applies FCW, PHASE
+and GAIN at a sample boundary, and the first sample computed with them carries
+a toggled plan tag. The clk_dsm side holds two coefficient sets, the active one
+and a pending one. A new pair ``A``, ``A2`` is delivered to the pending set
+before the tag toggles, and the active set takes it over at step
+``m = 2 (t + K)``, where ``t`` is the first FIFO word with the new tag, so at
+the step whose phase-0 value is ``z(2 (t + K)) = x(t)``. Every quantity of step ``m``
+(``K1``, ``G``, products and ``y``) uses the set in force at step ``m``, in
+both stages.
+
+A plan switch runs as follows:
+
+1. Software writes PLAN_INDEX and then PLAN_SWITCH while the channel runs.
+2. The ring domain reads the plan from the table, updates ACTIVE_WORD and
+   ACTIVE_PLAN, and hands the word to clk_bb (held data and a toggle).
+3. clk_bb forms ``A`` and ``A2`` and hands them to clk_dsm (held data and a
+   toggle). clk_dsm loads them into the pending set and acknowledges.
+4. On the acknowledgement clk_bb applies FCW, PHASE and GAIN from the next
+   sample on and gives that sample and every later one the toggled tag. It
+   then acknowledges to the ring domain, which clears BUSY.
+
+A switch request while BUSY is set is ignored, so two switches never overlap
+and the tag toggles once per switch.
+
+Channel start and stop
+----------------------
+
+Writing ENABLE = 1 starts the channel. The ring domain reads plan PLAN_INDEX
+and hands it over with the settings (SOURCE, LOOP, PB_START, PB_END) exactly as
+in a plan switch. clk_dsm loads the coefficients straight into both sets,
+clk_bb applies FCW, PHASE and GAIN, clears the NCO accumulator, the alignment
+and interpolator history, and starts with sample 0 and tag 0. clk_dsm starts
+step 0 when the FIFO level reaches 16, with tag 0 in force and both modulators
+at their start values. Every enable therefore starts from the selected plan,
+whatever plans or resets came before.
+
+Writing ENABLE = 0 stops the channel. Both sides stop at their next cycle,
+flush the FIFO and hold the pulse outputs at 0000. Settings written while a
+channel runs take effect at its next enable.
+
+Table access
+------------
+
+Software loads the playback, sine and band-plan tables through the ring. A
+table write is staged as a whole 64-bit word in the ring node and handed to the
+table's domain. Writes are accepted only while the channel is disabled; a write
+to an enabled channel's table is dropped and counted in DROPPED_WRITES. Reads
+of the playback and sine tables are accepted only while the channel is
+disabled, because the running channel reads them in every cycle; a refused
+read clears READBACK_VALID and is counted in REFUSED_READS. Reads of the
+band-plan table are accepted at any time. The ring node serves one table
+command at a time; a command while BUSY is set is dropped and counted as
+above.
+
+Resets
+------
+
+The three resets ``rst_bb_n``, ``rst_dsm_n`` and ``rst_ring_n`` are active low
+at the ports. Each is synchronized into its own domain by two flops and used as
+a synchronous reset, because ASAP7 scan flops have no asynchronous reset. A
+reset must last at least two cycles of its own clock; a shorter one may be
+missed.
+
+A reset of any one domain, however short compared with the other clocks,
+disables both channels and clears every crossing:
+
+1. The reset hub of the domain holds a request register whose reset value is
+   one. It stays set after the reset ends.
+2. The clk_ring side of the hub sees the request through a synchronizer,
+   clears ENABLE of both channels and acknowledges. A ring reset sets the
+   ring's own request in the same way.
+3. The request clears when the acknowledgement arrives, and the hub releases
+   once every request and acknowledgement is low again.
+4. While the hub is busy every domain holds its crossing logic cleared: both
+   ends of every toggle crossing, both FIFO pointers, and the fast sides'
+   settings copies. STATUS.BUSY reads 1 and ENABLE writes are ignored.
+
+A channel resumes only when software enables it again, after BUSY has
+cleared, so the result never depends on transfers made before the reset. No
+port accepts a transfer while the logic behind it is in reset: the DFE inputs
+are ignored while a channel does not run, the pulse outputs read 0000, and a
+ring node discards ``ring_in`` after its reset until it has seen one idle cycle.
+
+Modes and clock controllers
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks at the flops
+   * - func
+     - 0
+     - 0
+     - clk_dsm, clk_bb, clk_ring
+   * - shift
+     - 1
+     - 1
+     - scan_clk on every flop
+   * - capture
+     - 1
+     - 0
+     - two clk_bb pulses, then two clk_dsm pulses, per request; ring flops on scan_clk
+
+Each fast domain has its own clock controller (``occ_bb``, ``occ_dsm``) at its
+clock pin. The output gate is one AO22 cell: one side passes the functional
+clock through an integrated clock gate, the other passes scan_clk. In func
+mode the clock gate is held open, so the functional clock passes through the
+input buffer, the clock gate and the AO22. In shift the scan side is enabled
+by ``test_mode``, by ``scan_en`` directly, and by ``scan_en`` through a latch
+that is transparent while scan_clk is low, and the functional side is closed.
+Case analysis on the ports alone therefore fixes the clock in every mode, and
+the latch keeps the scan side from changing while scan_clk is high.
+
+A capture request is one scan_clk pulse with scan_en low. Its rising edge
+toggles a request flop on scan_clk, which the clk_bb controller synchronizes;
+the controller then opens its clock gate for exactly two functional cycles and
+reports done by a toggle. The clk_dsm controller synchronizes that toggle and
+gives its own two pulses. The controllers' own flops run on the ungated
+functional clocks and are not scan flops. The ring flops take scan_clk through
+a static clock mux whenever ``test_mode`` is 1, so they capture on the request
+pulse itself, before either pair.
+
+scan_en must change only while scan_clk is low, must fall at least one scan_clk
+period before a capture request and must rise only after both pulse pairs have
+ended. With these rules every scan chain, fast or ring, shifts on every
+scan_clk pulse, and no runt pulse reaches a tree when the mode changes.
+
+Scan
+----
+
+Every flop except the controllers' own is a scan flop. There are 16 chains,
+each within one domain, with lengths within 10% of each other. No chain ends
+on a synchronizer's first stage. Clock gates take scan_en on their test enable.
