@@ -324,8 +324,9 @@ Step ``m``, with ``Y = y(m - 1)``::
                - 2 mul(x1(m-2), A)
                - x1(m-3)
 
-``X1H'`` is ``X1H`` for step ``m + 1``. ``X1H``, ``x1`` and every sum are
-16-bit registers that wrap. The loop that limits the clock is the quantizer
+``X1H'`` is ``X1H`` for step ``m + 1``. ``X1H``, ``x1`` and the sum that
+forms ``X1H'`` are 16-bit registers that wrap. The sum ``u(m) + X1H`` inside
+``s`` is formed exactly, before the shift and the saturation. The loop that limits the clock is the quantizer
 loop: from the ``y`` register through the selection of ``K1(Y)`` (one of eight
 per-plan constants), the 12-bit add and the decision back to ``y``. The
 ``X1H`` update is a second one-cycle loop with one product of ``X1H``.
@@ -360,17 +361,25 @@ Step ``m``, with ``B = b(m - 1)`` in {+16, -16}::
     XH'      = - mul(w(m), A) - w(m-1) + 1024 B - mul(XH, A)
                - floor(A2 B / 4) - x(m-1)
 
-``XH``, ``x`` and every sum are 18-bit registers that wrap. The feedback
+``XH``, ``x`` and the sum that forms ``XH'`` are 18-bit registers that wrap.
+The sum ``w(m) + XH`` inside ``s`` is formed exactly. The feedback
 select is plus or minus one per-plan constant.
 
 Overload
 --------
 
-Each stage counts steps with ``over(m)`` set in a row. When the count reaches
-64 in step ``m``, the stage's state is set to its start values after step
-``m`` (its output for step ``m`` stands), the count returns to zero and the
-sticky status bit OVERLOAD is set. A step without ``over`` clears the count.
-The two stages and the I and Q paths count apart.
+Each stage keeps an overload count. A step with ``over(m)`` set adds one, and
+a step without it takes one away unless the count is zero. When the count
+reaches 64 in step ``m``, the stage's state is set to its start values after
+step ``m`` (its output for step ``m`` stands), the count returns to zero and
+the sticky status bit OVERLOAD is set. The two stages and the I and Q paths
+count apart.
+
+A count of steps in a row would never fire, because an unstable loop swings
+through the quantizer's range and drops out of overload every few dozen
+steps. The model found no run of more than 38 steps in a row, while the
+up-and-down count flagged every unstable run of the fourth-order stage and no
+stable one.
 
 Quarter-rate mixer
 ------------------

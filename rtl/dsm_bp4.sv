@@ -435,8 +435,8 @@ module dsm_bp4 (
     end else if (!in_range) begin
       over_count <= over_count + 6'd1;
       over_count_full <= over_count == 6'd62;
-    end else begin
-      over_count <= '0;
+    end else if (over_count != 6'd0) begin
+      over_count <= over_count - 6'd1;
       over_count_full <= 1'b0;
     end
   end
