@@ -1,0 +1,142 @@
+# Procedures shared by the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    foreach flavour $::flavours {
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach macro $::macro_masters {
+        read_lef $::platform_dir/lef/$macro.lef
+    }
+}
+
+# Liberty for one corner, or for several under define_corners. The macros
+# have a typical view only, which every corner takes.
+proc read_libs {{corners {}}} {
+    if {$corners eq ""} {
+        set corners $::timing_corners
+    }
+    set several [expr {[llength $corners] > 1}]
+    set ::slow_scene {}
+    if {$several} {
+        define_corners {*}[string tolower $corners]
+        set ::slow_scene [list -scenes [string tolower [lindex $corners 0]]]
+    }
+    foreach corner $corners {
+        set option [expr {$several ? [list -corner [string tolower $corner]] : {}}]
+
+        # Standard cells first, because the first library sets the units (ps, fF)
+        foreach flavour $::flavours {
+            set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+            foreach {group release} {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz
+                                     OA 211120.lib.gz SEQ 220123.lib} {
+                read_liberty {*}$option $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+            }
+        }
+        foreach macro $::macro_masters {
+            read_liberty {*}$option $::lib_dir/$macro.lib
+        }
+    }
+}
+
+proc open_stage {stage {corners {}}} {
+    read_libs $corners
+    read_db $::result_dir/$stage.odb
+}
+
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -signal -layer $::wire_rc_layer_signal
+    set_wire_rc -clock -layer $::wire_rc_layer_clock
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+    write_db $::result_dir/$stage.odb
+    write_def $::result_dir/$stage.def
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc um {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+# Worst and total negative slack by path group, in ps, for setup (max) or
+# hold (min). The timer groups paths by capture clock, and set_max_delay
+# bounds and clock gate checks in groups of their own.
+proc report_clock_slack {title {delay max}} {
+    set check [dict get {max setup min hold} $delay]
+    set groups [lmap clock [all_clocks] {get_name $clock}]
+    lappend groups {path delay} {gated clock}
+    foreach group $groups {
+        if {[catch {find_timing_paths -path_delay $delay -path_group [list $group] -group_path_count 1} worst]
+            || [llength $worst] == 0} {
+            continue
+        }
+        set wns [get_property [lindex $worst 0] slack]
+        set failing [find_timing_paths -path_delay $delay -path_group [list $group] \
+                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.01]
+        set tns 0.0
+        foreach path $failing {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        puts [format "%s: %-5s %-11s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" \
+                  $title $check $group $wns $tns [llength $failing]]
+    }
+}
+
+proc report_design_size {title} {
+    set cells 0
+    set area 0.0
+    set flops 0
+    set slvt 0
+    set occupied 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        set cell_area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+        set occupied [expr {$occupied + $cell_area}]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + $cell_area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+        if {[$master isSequential]} {
+            incr flops
+        }
+    }
+    set core [[block] getCoreArea]
+    set width [dbu_to_um [$core dx]]
+    set height [dbu_to_um [$core dy]]
+    puts [format "%s: %d cells (%d flops, %.1f%% SLVT), %.0f um2 of cells" \
+              $title $cells $flops [expr {100.0 * $slvt / max($cells, 1)}] $area]
+    puts [format "%s: core %.3f x %.3f um, utilization %.1f%% with taps and macros" \
+              $title $width $height [expr {100.0 * $occupied / ($width * $height)}]]
+}
+
+# Insertion and skew of the fast trees in functional mode, from the pins, at
+# the slow corner. The flow's constraints leave test_mode and scan_en free and
+# carry the derates, so this report holds both at their functional values and
+# takes the derates off, then puts both back.
+proc report_tree_targets {title} {
+    puts "$title: functional mode, no derates"
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    report_clock_latency -clocks {clk_dsm clk_bb} -digits 1 {*}$::slow_scene
+    report_clock_skew -clocks {clk_dsm clk_bb} -digits 1 {*}$::slow_scene
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    source [file join $::root constraints/derates.sdc]
+}

@@ -1,0 +1,33 @@
+# Global routing, which must end without overflow
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
+open_stage 7_cts $hold_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Layers
+# M7 loses a third of its tracks to the obstructions over the reserved tracks,
+# which the router counts itself, so every layer takes the same adjustment.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+global_route -congestion_iterations 100 -congestion_report_file $result_dir/8_congestion.rpt -verbose
+
+# Repair on the routed wires
+# Global routes run longer than the placement estimate, so setup and hold are
+# repaired again on them and the touched nets are rerouted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_design_size "Global route"
+report_clock_slack "Global route"
+report_clock_slack "Global route" min
+report_tree_targets "Global route"
+
+save_stage 8_global_route

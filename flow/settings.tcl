@@ -1,0 +1,121 @@
+# Layout settings for rueda_dtx, by stage
+
+set design rueda_dtx
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Inputs and results
+set netlist [setting_from_env PNR_NETLIST $root/build/syn/rueda_dtx.v]
+set sdc_file [setting_from_env PNR_SDC $root/constraints/flow.sdc]
+set result_dir [setting_from_env PNR_DIR $root/build/pnr]
+set threads 4
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set flavours {R L SL}
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+# SLVT is capped at 28% of the cells and synthesis spends it on the
+# modulator loops, so the layout repairs take RVT and LVT only.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *_ASAP7_75t_SL}
+
+# Timing corners
+# Placement times setup at the slow corner alone. From the clock tree on,
+# hold is repaired at the fast corner too.
+set timing_corners {SS}
+set hold_corners {SS FF}
+
+# Floorplan
+# The core is sized for this share of standard cells plus macros, with the
+# height a multiple of 2.16 um (rows of 0.27 and M4 tracks of 0.048, so macro
+# pins land on tracks) and the width a multiple of 1.728 um (sites of 0.054 and
+# three M7 tracks of 0.064). core_size fixes the outline that the first
+# synthesis gave (10,360 um2 of cells and 7,247 um2 of macros), so that later
+# netlists keep the floorplan. The core margin keeps the grid's lower layers off
+# the die edge, where they would become supply pins, and is 2.16 um for the
+# same alignment.
+set core_utilization 0.52
+set core_size {231.552 144.720}
+set aspect_ratio 1.6
+set height_step 2.160
+set width_step 1.728
+set core_margin 2.160
+set baseband_share 0.55
+set macro_channel 8.0
+set macro_halo 2.0
+set mouth_depth 6.0
+set min_row_width 14.0
+set tap_distance 25.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Reserved M7 tracks
+# The chip routes over the block on the first M7 track of the die and every
+# third one after it.
+set m7_reserve_every 3
+set m7_width 0.032
+
+# Power grid
+# Widths and pitches in um, derived in the plan document from the 3% drop
+# budget per rail. The macro grids take half the core M5 pitch over the SRAMs
+# and a quarter over the register files.
+set rail_width 0.018
+set m5_width 0.120
+set m5_spacing 0.072
+set m5_pitch 5.400
+set m5_offset 0.300
+set macro_m5_pitch 2.160
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.400
+set m6_offset 0.513
+set m9_width 1.600
+set m9_spacing 1.000
+set m9_pitch 10.800
+set m9_offset 5.400
+set stack_every 10
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Placement
+set place_density 0.62
+set wire_rc_layer_signal M3
+set wire_rc_layer_clock M5
+
+# Clock tree
+# LVT buffers, which the tree may spend from the SLVT-free budget, and skew in
+# ps with room below the 80 ps target for routing.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 50
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_reach 15.0
+set hold_margin 10
+
+# Global routing
+set routing_adjustment 0.25
+
+# Scan
+set scan_chains 16
+set scan_balance 0.10
+set scan_twin {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_excluded {u_occ_bb u_occ_dsm}
+set functional_clocks {clk_dsm clk_bb clk_ring}
+set sync_first_stage {(^|[./])u_sync_[^./]+[./]stage1}
