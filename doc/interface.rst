@@ -292,7 +292,7 @@ Reset of one domain alone
    * - ``rst_bb_n``
      - Both channels are disabled (CTRL.ENABLE reads 0), every crossing is cleared in all three domains, STATUS.BUSY is 1 until the hub releases. Other ring registers keep their values.
    * - ``rst_dsm_n``
-     - As ``rst_bb_n``. The pulse outputs read 0000 from the first clk_dsm cycle of the reset.
+     - As ``rst_bb_n``. The pulse outputs read 0000 from the third clk_dsm edge after ``rst_dsm_n`` falls, because the reset passes a two-flop synchronizer and the outputs are registered.
 
 Tables keep their contents through every reset. The model's state after any
 reset is that of a disabled channel.

@@ -431,15 +431,25 @@ A plan switch runs as follows:
 
 1. Software writes PLAN_INDEX and then PLAN_SWITCH while the channel runs.
 2. The ring domain reads the plan from the table, updates ACTIVE_WORD and
-   ACTIVE_PLAN, and hands the word to clk_bb (held data and a toggle).
+   ACTIVE_PLAN, and hands the word to clk_bb (held data and a request).
 3. clk_bb forms ``A`` and ``A2`` and hands them to clk_dsm (held data and a
-   toggle). clk_dsm loads them into the pending set and acknowledges.
+   request). clk_dsm loads them into the pending set and acknowledges, but
+   only once any earlier pending set has taken over in both stages, so two
+   switches can never overwrite one pending set.
 4. On the acknowledgement clk_bb applies FCW, PHASE and GAIN from the next
    sample on and gives that sample and every later one the toggled tag. It
    then acknowledges to the ring domain, which clears BUSY.
 
 A switch request while BUSY is set is ignored, so two switches never overlap
 and the tag toggles once per switch.
+
+Every crossing of settings, plans, coefficients and table words between the
+domains is a four-phase handshake: the sender holds the data and raises a
+request, the receiver takes the data once it sees the request through a
+two-flop synchronizer and raises an acknowledgement, and both return to zero
+in turn. A toggle would serve in normal operation, but a reset that clears
+the toggle on one side reads as a new command on the other, while a
+four-phase handshake that a reset cuts can only end, never start.
 
 Channel start and stop
 ----------------------
@@ -491,7 +501,7 @@ disables both channels and clears every crossing:
 3. The request clears when the acknowledgement arrives, and the hub releases
    once every request and acknowledgement is low again.
 4. While the hub is busy every domain holds its crossing logic cleared: both
-   ends of every toggle crossing, both FIFO pointers, and the fast sides'
+   ends of every handshake, both FIFO pointers, and the fast sides'
    settings copies. STATUS.BUSY reads 1 and ENABLE writes are ignored.
 
 A channel resumes only when software enables it again, after BUSY has
@@ -553,3 +563,260 @@ Scan
 Every flop except the controllers' own is a scan flop. There are 16 chains,
 each within one domain, with lengths within 10% of each other. No chain ends
 on a synchronizer's first stage. Clock gates take scan_en on their test enable.
+
+Implementation plan
+===================
+
+The block is built flat in one level. The derivations below fix the outline,
+the macro and pin placement, the power grid and the clock budgets; the run
+records give the figures that each run measured.
+
+Size
+----
+
+The first full synthesis at SS with 31 interpolator taps gave 72,012 cells
+and 11,054 registers (about 10,400 um2 of standard cells), against the 50,000
+cells that the requirements estimate. The modulators and the interpolator
+set the size, and none of it can be given up without cutting function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, per channel
+     - Cells
+     - Flops
+   * - Fourth-order modulator, I and Q
+     - 2 x 7,800
+     - 2 x 963
+   * - Half-band interpolator, 31 taps
+     - 6,200
+     - 1,208
+   * - I/Q alignment
+     - 3,000
+     - 541
+   * - Complex mixer and gain
+     - 2,850
+     - 231
+   * - Second-order modulator, I and Q
+     - 2 x 1,650
+     - 2 x 192
+   * - Ring node and band plan
+     - 1,750
+     - 414
+   * - Everything else
+     - 2,200
+     - 927
+
+Each fourth-order modulator holds seven signed-digit products, because the
+coefficients may change at any step and every product of a state by ``A`` or
+``A2`` is formed from the coefficient's digits. Nineteen taps would save about
+2,000 cells a channel at the cost of 21 dB of image rejection, and the block
+would still be near 68,000 cells, so the planned size is corrected to the
+measured one, as the requirements allow. ``INTERP_TAPS`` stays at 31, which
+also gives the clk_dsm domain the flop count that balances the scan chains
+(below).
+
+Floorplan
+---------
+
+The core is sized from the first synthesized netlist for 52% utilization of
+standard cells and macros (10,360 um2 of cells and 7,246.8 um2 of macros),
+with an aspect of 1.6:1 and the long sides north and south. This gives a core
+of 231.552 x 144.720 um and a die of 235.872 x 149.040 um. The height is a
+multiple of 2.16 um, which holds whole rows of 0.27 um and puts the macros' M4
+pins on M4 tracks. The width is a multiple of 1.728 um, which holds whole
+sites and whole groups of three M7 tracks. A margin of 2.16 um between core
+and die keeps rails and lower straps off the die edge, so the M9 straps are
+the only supply pins.
+
+The data flows west to east. The west 55% of the core is clk_bb and the east
+45% is clk_dsm. Channel A's six table macros stand in a band along the north
+edge of the clk_bb region and channel B's mirror them along the south edge.
+All SRAM pins are on the left edge of the masters, so each pair is one macro
+in MY and one in R0, whose pin edges face a shared channel of 8 um, and the
+pairs abut back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Masters
+     - Width (um)
+   * - play_ram0, play_ram1
+     - 256x64 (MY, R0)
+     - 16.72 + 8 + 16.72
+   * - play_ram2, play_ram3
+     - 256x64 (MY, R0)
+     - 16.72 + 8 + 16.72
+   * - sine_ram, plan_ram
+     - 256x32 (MY), 128x64 (R0)
+     - 8.36 + 8 + 16.72
+
+A band is 115.96 um wide and 42 um deep, so it fits in the west 55% of any
+core at least 210.8 um wide. The channels are too narrow for tapped rows
+(rows under 14 um get no tap), so they carry wires only, and a soft blockage
+of 6 um over each channel's mouth keeps placement from crowding the wires
+that leave it. The macros have halos of 2 um. The clk_bb logic of both
+channels fills the middle band between the macro bands, channel A above B.
+
+The two FIFO register files stand on the boundary between the clk_bb and
+clk_dsm regions, each centred in its channel's half, with their pins facing
+the write side. The clk_dsm region holds no macro. Global placement alone
+keeps the domains where planned (0.3% of clk_bb flops east of the boundary,
+92% of clk_dsm flops east of it, each channel's logic 82% to 93% in its own
+half), so no placement regions are used.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``clk_bb`` and ``rst_bb_n`` at the middle, ``dfe_a_*`` in the north half, ``dfe_b_*`` in the south half
+   * - east
+     - ``clk_dsm`` and ``rst_dsm_n`` at the middle, ``pulse_a`` in the north half, ``pulse_b`` in the south half
+   * - north
+     - ring, scan and test pins, ``clk_ring``, ``rst_ring_n``, over the macro-free east part
+
+Routing layers
+--------------
+
+Signals route on M2 to M7. Every third M7 track, counting from the first track
+of the die's M7 grid (pitch 64 nm, vertical), is reserved for the chip's clock
+and bus routes. The floorplan blocks each with an obstruction one wire wide
+(32 nm) over the whole die height, 1,229 of the 3,686 tracks. M8 and M9 carry
+only power.
+
+Power grid
+----------
+
+The grid is fed at the M9 straps, which are the block's supply pins. Fourteen
+macros at 3 mW and about 20 mW of logic at 0.7 V draw 89 mA on each rail, and
+3% of the supply allows 21 mV of static drop on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - each row
+     - rails
+   * - M5
+     - 0.120
+     - 5.4, 2.16 over SRAMs, 1.08 over register files
+     - vertical straps
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.032
+     - 1.92
+     - landings between M6 and M8, off the reserved tracks
+   * - M8
+     - 0.288
+     - 5.4
+     - horizontal straps over the M6 straps
+   * - M9
+     - 1.600
+     - 10.8
+     - vertical straps, the supply pins
+
+The logic draws about 1.2 uA/um2. A rail (M1 and M2 together, about
+15 ohm/um) fed every 5.4 um then drops 0.02 mV, and an M8 strap carrying
+5.4 um of logic between M9 straps 10.8 um apart drops about 0.1 mV, so the
+logic sets none of the widths. The macros set them: an SRAM draws 4.3 mA
+through its M4 pins, and a 32x46 register file draws the same current
+through a sixth of the area. The macro grids therefore halve the M5 pitch
+over the SRAMs and quarter it over the register files. M6 and M8 both run
+east-west, so they meet only through M7 landings of one track, on the first
+free track of every tenth group of three, with three V6 and three V7 cuts
+each.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - clk_dsm
+     - clk_bb
+   * - Period
+     - 888.9 ps
+     - 1,777.8 ps
+   * - Setup uncertainty (3%)
+     - 26.7 ps
+     - 53.3 ps
+   * - Insertion from the pin, func and capture, SS
+     - 420 ps
+     - 420 ps
+   * - of which the controller (input buffer, clock gate, AO22)
+     - 130 ps
+     - 130 ps
+   * - of which the tree
+     - 290 ps
+     - 290 ps
+   * - Skew
+     - 80 ps
+     - 80 ps
+
+Each fast clock enters at the middle of its edge and passes its controller
+beside the pin before the tree, so the controller's delay counts in the
+420 ps. The tree budget of 290 ps at SS suits a tree over about 3,700 (clk_dsm
+per half) or 1,450 (clk_bb per half) flops with LVT buffers on M5. In shift
+the same trees run from scan_clk, which enters on the north edge and reaches
+both controllers through a trunk with no insertion cap, so their skew is
+unchanged, and hold around the controllers must close at FF.
+
+The SRAM and register file clock pins are taken off the trees before they are
+built. Each then gets a buffer of its own beside the leaf buffer nearest to
+it, fed by that leaf's input, so the macro is clocked as a sibling of the
+flops around it and its inputs meet the macros' hold of about 50 ps without
+chains of buffers. A pin more than 15 um from its leaf (the north band's
+clock pins face the die edge, about 40 um from the rows) takes its clock one
+level higher to pay for the wire.
+
+The FIFO read side starts at a level of 16 of 32 words, so the level may
+wander by 16 words (28 ns of phase) before an overflow or underflow. The Gray
+pointers and every other synchronizer input are bounded to one clk_dsm period
+(888.9 ps), so the bits of one pointer value reach the first stage within one
+read-clock period of each other. Held data is bounded to one period of the
+receiving clock; it is taken at least two receiving cycles after its request.
+
+Ports
+-----
+
+DFE inputs arrive at most 710 ps after clk_bb, which leaves the input
+registers at the west edge 1,014 ps of the 1,777.8 ps period, less
+uncertainty and setup. Pulse outputs must be valid 400 ps before the next
+clk_dsm edge, which leaves 462 ps from the output registers at the east edge
+to the pins, less uncertainty. The serializer's hold of 30 ps is met by the
+output register's clock-to-output delay. Budgets count from the mean clock
+arrival at the port registers.
+
+Scan chains
+-----------
+
+Every flop outside the two clock controllers is swapped for its scan twin
+after the floorplan (SDFHx1 and its sizes, which keep the polarity, so every
+chain inverts at each stage). The chains are stitched after global placement,
+one domain to a chain. Each domain is cut into strips of equal flop counts
+from west to east, and each chain runs down one half of its strip and back
+up the other, so it starts and ends near the scan pins on the north edge.
+A chain never ends on a synchronizer's first stage.
+
+With 16 chains and F flops a chain holds between F/17.6 and F/16. The split
+is 11 clk_dsm, 4 clk_bb and 1 clk_ring chains. The first synthesis had 7,336
+scan flops in clk_dsm, 2,864 in clk_bb and 840 in clk_ring, so chains ran
+from 666 to 840 flops, a spread of 26%. The ring domain held two copies that
+no function needed (the staging word copied at each table command and the
+active plan index beside the plan word); without them it holds about 700,
+which brings all chains within 10% of each other.

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked from the requirements and the plan alone. Each finding below comes with
+the case that fails, and the table keeps the fix and the test or run that now
+covers it. A second reading of the plan added the cases C1 to C4. Where a test
+is named it is a run of the top-level testbench (``+test=NAME``) or an analysis
+of the reference model (``model/NAME.py``); the results are in the run records
+and in the model document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With all poles at the origin the fourth-order NTF has an out-of-band
+       gain of ``(2 + |a|)^2``, 16 at offset 0, and an eight-level quantizer
+       diverged within a few hundred samples below about 140 MHz.
+     - high
+     - Poles at radius 1/2. The notch zeros are unchanged and the peak gain
+       falls to about 3.
+     - ``model/stability.py`` (stable input range of each stage at 0 to
+       200 MHz); bench runs ``offsets`` and ``overload``.
+   * - R2
+     - Look-ahead resonators add unit-circle poles outside the loop's reach. A
+       plan switch left a tone that never decayed, and rounding of the state
+       diverged.
+     - high
+     - No transfer-function look-ahead. The loop filter runs in direct form
+       with one-cycle internal loops, and a persistent overload clears the
+       loop-filter state.
+     - ``model/switching.py`` (states through plan switches over 10^6 steps);
+       bench run ``switch``.
+   * - R3
+     - The interleave I, Q, -I, -Q sends Q one pulse bit after I, which leaves
+       an image at -17 dBc for a tone at +200 MHz.
+     - high
+     - The alignment stage delays I by one eighth of a sample against Q, and
+       the specification states the sign convention.
+     - ``model/image.py`` (image with and without alignment); bench run
+       ``offsets`` compares the RTL with the model.
+   * - R4
+     - Both stages run at clk_dsm, so the single-bit stage sets the in-band
+       noise, and the plan claimed the benefit of a cascade.
+     - medium
+     - No fix within the requirements. The claim is removed and the model
+       document states the cascade's in-band noise.
+     - ``model/cascade.py``.
+   * - R5
+     - Counting matched samples over the input window made samples still in
+       flight at its end lower the throughput figure.
+     - medium
+     - Every sample of the window is compared after the pipeline drains, and
+       the figure divides by the clk_bb cycles over which samples were
+       accepted.
+     - Bench run ``workload`` prints ``samples_per_kcycle``.
+   * - R6
+     - After one domain's reset the toggle crossings agree or disagree by the
+       parity of earlier updates, so a channel keeps old settings or stops.
+     - high
+     - A reset of any domain clears both ends of every crossing and disables
+       both channels until software enables them again.
+     - Bench run ``resets``.
+   * - R7
+     - A packet straddling the release of ``rst_ring_n`` is parsed from its
+       middle or passed on in part.
+     - medium
+     - After reset a node discards ``ring_in`` until one idle cycle.
+     - Bench run ``ring_reset``.
+   * - R8
+     - Sixteen chains within 10% need about 680 ring-domain flops of 12,000,
+       and the ring domain first held 330 to 470.
+     - high
+     - The band-plan table, its switch logic, the read-back word and the
+       status counters live in the ring domain. No logic is added to fill a
+       chain; a remaining miss is listed with its counts.
+     - Flop count by domain at the first synthesis; the chain check on the
+       stitched netlist.
+   * - R9
+     - A controller of five cells before the tree put the capture insertion
+       at 420 to 525 ps against 420.
+     - high
+     - One AO22 output gate for bypass and switch, so the capture path is
+       buffer, clock gate and one gate. Budget 130 ps to the controller output
+       and 290 ps of tree.
+     - Tree report split at the controller output after the first clock tree.
+   * - R10
+     - In shift, scan_clk reaches the clk_bb flops through both controllers in
+       about 570 ps, so a 420 ps cap in every mode fails.
+     - medium
+     - The 420 ps and 80 ps targets apply to the fast trees from their own
+       pins in func and capture. In shift the trees keep their skew and
+       scan_clk must meet hold at FF.
+     - scan_clk latency report in shift at SS and FF; hold in shift at FF.
+   * - R11
+     - Setting the taps at synthesis against 50,000 cells ignores the SRAM
+       hold buffers and the trees, which add about 5,000 cells.
+     - medium
+     - INTERP_TAPS is set against the estimated placed count and confirmed at
+       the first placement. SRAM clock pins are placed on the tree to meet hold
+       without buffer chains.
+     - Placed cell count and hold buffers on macro inputs after the first
+       placement.
+   * - C1
+     - A scan-side enable synchronized on scan_clk blocks the first shift
+       pulse after each capture for the fast chains only, so they fall one
+       bit behind the ring chain.
+     - high
+     - The scan side is enabled through a latch that is transparent while
+       scan_clk is low, and scan_en changes only with scan_clk low.
+     - Controller netlist simulation across shift, capture and shift again;
+       the scan shift simulation after a capture.
+   * - C2
+     - A fast-domain reset of eight clk_dsm cycles falls between two clk_ring
+       edges, so the ring keeps ENABLE and its toggles while the fast sides
+       clear theirs.
+     - high
+     - Each domain latches its reset as a request (reset value one) that
+       stays set until the ring domain has acknowledged it, and every domain
+       keeps its crossings cleared until all requests are answered.
+     - Bench run ``resets`` (short clk_dsm reset).
+   * - C3
+     - After a reset and a new enable, the notch coefficients are sent only on
+       a plan switch, so the modulators run with cleared coefficients.
+     - high
+     - Every enable sends the selected plan to both fast domains, loads the
+       coefficients before the first sample and starts both tags at 0.
+     - Bench run ``resets`` (enable after reset, pulses against the model).
+   * - C4
+     - A ring read of the sine table meets the NCO, which reads it in every
+       cycle, so either a sample or the read is corrupted.
+     - medium
+     - Reads of the playback and sine tables are refused while the channel is
+       enabled, with READBACK_VALID cleared and REFUSED_READS counted.
+     - Bench run ``tables``.

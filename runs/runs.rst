@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is setup at SS with 5% OCV and
+3% uncertainty, hold at FF, both from the flow's own analysis unless the row
+says sign-off. Overflow is the global router's, DRC the detailed router's
+count. Each row links the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_dsm / clk_bb (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - :doc:`r01-first-synthesis`
+     - 0fc3b2c
+     - synthesis
+     - 0 / met (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 72,012, 52.3%
+   * - :doc:`r02-first-layout`
+     - 0fc3b2c
+     - placement
+     - -75.6 / -3.1
+     - -7,045 / -3.5
+     - 
+     - 
+     - 
+     - 74,798, 55.6%
+   * - :doc:`r02-first-layout`
+     - 0fc3b2c
+     - clock tree
+     - +1.4 / +60.7
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+   * - :doc:`r02-first-layout`
+     - 0fc3b2c
+     - global route
+     - -1.4 / +60.8
+     - -1.7 / 0
+     - +10.1
+     - 0
+     - 
+     - 57.1%
