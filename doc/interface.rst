@@ -207,7 +207,7 @@ that writing performs an action and reading returns 0.
      - STAGING
      - rw
      - 0
-     - 64-bit table word, byte 0x10 holds bits [7:0]
+     - 64-bit table word, byte 0x10 holds bits [7:0]. Writes while BUSY are ignored.
    * - 0x18 to 0x1F
      - READBACK
      - r
@@ -222,7 +222,7 @@ that writing performs an action and reading returns 0.
      - DROPPED_WRITES
      - r
      - 0
-     - dropped table writes and commands, saturating at 255
+     - dropped table writes, table commands and STAGING writes, saturating at 255
    * - 0x22
      - REFUSED_READS
      - r
@@ -264,6 +264,8 @@ Outcomes when requests meet
      - Served. The ring domain orders it with plan reads, so neither disturbs the other.
    * - Table command or PLAN_SWITCH while BUSY
      - Ignored. A table command is counted in DROPPED_WRITES; a switch is not counted.
+   * - STAGING write while BUSY
+     - Ignored, and DROPPED_WRITES counts one for every byte. STAGING keeps its word, because a table command in flight takes its data from STAGING directly.
    * - PLAN_SWITCH while the channel is disabled
      - Ignored. The next enable uses PLAN_INDEX.
    * - Plan switch against traffic

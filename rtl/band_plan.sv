@@ -62,7 +62,6 @@ module band_plan (
   logic [6:0]  ram_address;
   logic [63:0] ram_rdata;
   logic        ack_seen;
-  logic [6:0]  plan_number;
 
   assign plan_request = start_request || switch_request;
   assign own_table = table_select == TABLE_BAND_PLAN;
@@ -133,21 +132,21 @@ module band_plan (
   end
 
   // Held data for clk_bb
-  // These change only while no command is offered.
+  // These change only while no command is offered. A table write sends
+  // STAGING itself, which the ring node holds while BUSY, and a plan sends
+  // the active word, so neither needs a copy here.
 
   always_ff @(posedge clk) begin
     if (plan_request) begin
       command_kind <= start_request ? COMMAND_START : COMMAND_SWITCH;
-      plan_number <= plan_index;
     end else if (table_request && !own_table) begin
       command_kind <= table_write ? COMMAND_WRITE : COMMAND_READ;
       command_table <= table_select[0];
-      command_word <= table_data;
       command_address <= table_address;
-    end else if (state == PLAN_DATA) begin
-      command_word <= ram_rdata;
     end
   end
+
+  assign command_word = command_kind == COMMAND_WRITE ? table_data : active_word;
 
   always_ff @(posedge clk) begin
     if (start_request) begin
@@ -159,15 +158,21 @@ module band_plan (
   end
 
   // Plan in force
+  // ACTIVE_PLAN is taken at the request and ACTIVE_WORD one cycle later, when
+  // the table has answered. Both change inside the same BUSY period.
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       active_plan <= '0;
+    else if (plan_request && !hold)
+      active_plan <= plan_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
       active_word <= '0;
-    end else if (state == PLAN_DATA) begin
-      active_plan <= plan_number;
+    else if (state == PLAN_DATA)
       active_word <= ram_rdata;
-    end
   end
 
   // Read-back

@@ -188,9 +188,16 @@ module bb_ctrl (
   end
 
   // Held command copy
+  // It drives the table ports of the playback and sine SRAMs, so it is reset
+  // to keep their pins known from power-up.
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && command_seen) begin
+    if (reset) begin
+      kind <= COMMAND_START;
+      table_is_sine <= 1'b0;
+      word <= '0;
+      table_address <= '0;
+    end else if (state == IDLE && command_seen) begin
       kind <= command_kind;
       table_is_sine <= command_table;
       word <= command_word;

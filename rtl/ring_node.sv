@@ -2,7 +2,8 @@
 // stage, and the data bytes of a packet for this node are written into its
 // registers or replaced by their contents on the way. Writes that start work
 // (enable, plan switch, table commands) are checked here against BUSY and the
-// channel state, then passed to the band-plan unit as requests. After a reset
+// channel state, then passed to the band-plan unit as requests. STAGING is the
+// held data of a table command, so it ignores writes while BUSY. After a reset
 // the node discards the ring until it has seen an idle cycle.
 
 module ring_node #(
@@ -53,6 +54,7 @@ module ring_node #(
   localparam logic [7:0] ADDR_TABLE_ADDR_LO = 8'h09;
   localparam logic [7:0] ADDR_TABLE_ADDR_HI = 8'h0A;
   localparam logic [7:0] ADDR_TABLE_CMD = 8'h0B;
+  localparam logic [7:0] ADDR_STAGING = 8'h10;
   localparam logic [7:0] ADDR_STATUS = 8'h20;
   localparam logic [7:0] ADDR_DROPPED_WRITES = 8'h21;
   localparam logic [7:0] ADDR_REFUSED_READS = 8'h22;
@@ -130,7 +132,7 @@ module ring_node #(
   end
 
   always_ff @(posedge clk) begin
-    if (!accept)
+    if (reset || !accept)
       ring_out <= 8'd0;
     else if (read_strobe)
       ring_out <= read_value;
@@ -145,11 +147,14 @@ module ring_node #(
   logic       write_switch;
   logic       write_clear;
   logic       write_command;
+  logic       write_staging;
+  logic       staging_dropped;
   logic       command_write;
   logic       command_read;
   logic       command_valid;
   logic       command_dropped;
   logic       command_refused;
+  logic       write_dropped;
   logic       status_clear;
 
   assign busy = hold || plan_busy || start_request || switch_request || table_request;
@@ -158,12 +163,15 @@ module ring_node #(
   assign write_switch = write_strobe && register_address == ADDR_PLAN_SWITCH;
   assign write_clear = write_strobe && register_address == ADDR_STATUS_CLEAR;
   assign write_command = write_strobe && register_address == ADDR_TABLE_CMD;
+  assign write_staging = write_strobe && register_address[7:3] == ADDR_STAGING[7:3];
+  assign staging_dropped = write_staging && busy;
 
   assign command_write = ring_in == 8'd1;
   assign command_read = ring_in == 8'd2;
   assign command_valid = write_command && (command_write || command_read) && table_select != 2'd3;
   assign command_dropped = command_valid && (busy || (command_write && enable));
   assign command_refused = command_valid && !busy && command_read && enable && table_select != TABLE_BAND_PLAN;
+  assign write_dropped = command_dropped || staging_dropped;
   assign status_clear = write_clear && ring_in[0];
 
   always_ff @(posedge clk) begin
@@ -199,7 +207,7 @@ module ring_node #(
           ADDR_TABLE_ADDR_LO: table_address[7:0] <= ring_in;
           ADDR_TABLE_ADDR_HI: table_address[9:8] <= ring_in[1:0];
           default: begin
-            if (register_address[7:3] == 5'b00010)
+            if (write_staging && !busy)
               staging[register_address[2:0] * 8 +: 8] <= ring_in;
           end
         endcase
@@ -227,7 +235,9 @@ module ring_node #(
   end
 
   always_ff @(posedge clk) begin
-    if (command_valid)
+    if (reset)
+      table_write <= 1'b0;
+    else if (command_valid)
       table_write <= command_write;
   end
 
@@ -310,8 +320,8 @@ module ring_node #(
       refused_reads <= '0;
     end else begin
       if (status_clear)
-        dropped_writes <= {7'd0, command_dropped};
-      else if (command_dropped && dropped_writes != 8'hFF)
+        dropped_writes <= {7'd0, write_dropped};
+      else if (write_dropped && dropped_writes != 8'hFF)
         dropped_writes <= dropped_writes + 8'd1;
       if (status_clear)
         refused_reads <= {7'd0, command_refused};
