@@ -1,6 +1,6 @@
 // Second-order bandpass modulator with a single-bit quantizer, fed by the
-// levels of dsm_bp4. In every step the quantizer adds the registered partial
-// sum s to plus or minus one per-plan constant chosen by the last bit, and XH
+// levels of dsm_bp4. In every step the quantizer forms s from XH and the level
+// and adds plus or minus one per-plan constant chosen by the last bit, and XH
 // takes one signed-digit product of itself plus a rest term summed a cycle
 // earlier. The bit of a step leaves three cycles after its level.
 
@@ -105,18 +105,23 @@ module dsm_bp2 (
   // Loop state
 
   logic               b_state;
-  logic [11:0]        s;
   logic signed [17:0] xh;
+  logic signed [17:0] xh_quantizer;
   logic signed [17:0] rest;
   logic [5:0]         over_count;
   logic               over_count_full;
 
   // Quantizer loop
+  // (XH + 1024 y) >>> 6 is (XH >>> 6) + 16 y, because 1024 y has no bits below 10.
 
+  logic signed [12:0] s_total;
+  logic [11:0]        s;
   logic signed [12:0] sum_q;
   logic               in_range;
   logic               decided;
 
+  assign s_total = 13'(xh_quantizer >>> 6) + 13'({code_2, 5'd0}) - 13'sd112;
+  assign s = saturate_12(s_total);
   assign sum_q = 13'(signed'(s)) + 13'(b_state ? k_plus_2 : k_minus_2);
   assign in_range = sum_q[12:10] == 3'b000 || sum_q[12:10] == 3'b111;
   assign decided = !sum_q[12];
@@ -136,16 +141,10 @@ module dsm_bp2 (
   logic signed [17:0] feedback;
   logic [31:0]        loop_sum;
   logic signed [17:0] xh_next;
-  logic signed [12:0] s_total;
 
   assign feedback = b_state ? g_plus_2 : g_minus_2;
   assign loop_sum = digit_product({{14{xh[17]}}, xh}, minus_a_digits_2) + 32'd4095 + {2'd0, rest, 12'd0} + {2'd0, feedback, 12'd0};
   assign xh_next = loop_sum[29:12];
-
-  // Partial sum s of the next step
-  // (XH + 1024 y) >>> 6 is (XH >>> 6) + 16 y, because 1024 y has no bits below 10.
-
-  assign s_total = 13'(xh_next >>> 6) + 13'({code_1, 5'd0}) - 13'sd112;
 
   // Rest term of the next step
   // -floor(A y / 4) of the next level, -w(m) and -x(m) share one carry network.
@@ -153,23 +152,22 @@ module dsm_bp2 (
   logic signed [19:0] a_times_y;
   logic signed [19:0] rest_sum;
   logic signed [19:0] start_sum;
-  logic signed [19:0] k2;
 
   assign a_times_y = (code_1[0] ? 20'(a_1) <<< 1 : 20'sd0) + (code_1[1] ? 20'(a_1) <<< 2 : 20'sd0) + (code_1[2] ? 20'(a_1) <<< 3 : 20'sd0) - 20'(a_1) * 20'sd7;
-  assign k2 = b_state ? 20'(a_2) <<< 2 : -(20'(a_2) <<< 2);
-  assign rest_sum = 20'sd3 - a_times_y - (20'({code_2, 11'd0}) <<< 2) + 20'sd28672 - (20'(xh) <<< 2) - (k2 <<< 2);
   assign start_sum = 20'sd3 - a_times_y;
+  assign rest_sum = 20'sd28675 + 20'(a_1) * 20'sd7 - (code_1[0] ? 20'(a_1) <<< 1 : 20'sd0) - (code_1[1] ? 20'(a_1) <<< 2 : 20'sd0) - (code_1[2] ? 20'(a_1) <<< 3 : 20'sd0)
+                  - (20'({code_2, 11'd0}) <<< 2) - (20'(xh) <<< 2) + (b_state ? -(20'(a_2) <<< 4) : 20'(a_2) <<< 4);
 
   // A restart loads the start state: XH, x(m) and w(m) are 0, the last bit +16.
 
   always_ff @(posedge clk) begin
     if (restart) begin
       xh <= '0;
-      s <= 12'({code_1, 5'd0}) - 12'd112;
+      xh_quantizer <= '0;
       rest <= 18'(start_sum >>> 2);
     end else begin
       xh <= xh_next;
-      s <= saturate_12(s_total);
+      xh_quantizer <= xh_next;
       rest <= 18'(rest_sum >>> 2);
     end
   end

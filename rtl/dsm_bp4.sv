@@ -1,5 +1,5 @@
 // Fourth-order bandpass modulator with a 3-bit quantizer, one per I or Q path.
-// In every step the quantizer adds the registered partial sum s to one of eight
+// In every step the quantizer forms s from X1H and u and adds one of eight
 // per-plan constants chosen by the last level, and X1H takes one signed-digit
 // product of itself plus a rest term R that was summed a cycle earlier from
 // older states. The coefficient set travels down the pipeline with u, so the
@@ -111,11 +111,13 @@ module dsm_bp4 (
   logic signed [13:0] u_2;
   logic signed [13:0] a_2;
   logic [14:0]        a2_2;
-  logic [23:0]        a_digits_2;
   logic [23:0]        minus_a_digits_2;
   logic signed [15:0] u_a_2;
   logic signed [17:0] u_a2_2;
   logic signed [15:0] start_constant_2;
+  logic signed [15:0] three_halves_u_2;
+  logic [29:0]        a_a2_3;
+  logic [1:0]         a_low_3;
 
   logic [31:0]        product_u_a;
   logic [31:0]        product_u_a2;
@@ -140,11 +142,23 @@ module dsm_bp4 (
     u_2 <= u_1;
     a_2 <= a_1;
     a2_2 <= a2_1;
-    a_digits_2 <= a_digits_1;
     minus_a_digits_2 <= signed_digits(16'(minus_a_1));
     u_a_2 <= product_u_a[27:12];
     u_a2_2 <= product_u_a2[29:12];
     start_constant_2 <= 16'sd960 - (seven_quarters >>> 2);
+    three_halves_u_2 <= 16'((18'(u_2) * 18'sd3) >>> 1);
+  end
+
+  // A of one step times A2 of the next, for P1 of the loop. Stage 2 holds
+  // step m while stage 1 holds step m + 1.
+
+  logic [31:0] product_a_a2;
+
+  assign product_a_a2 = digit_product({{18{a_2[13]}}, a_2}, a2_digits_1);
+
+  always_ff @(posedge clk) begin
+    a_a2_3 <= product_a_a2[29:0];
+    a_low_3 <= a_2[1:0];
   end
 
   // Stage 3: input terms of R and the level products A Y
@@ -157,15 +171,17 @@ module dsm_bp4 (
   logic signed [15:0] input_terms_3;
   logic signed [15:0] start_rest_3;
   logic signed [16:0] level_product_3 [8];
+  logic signed [18:0] g_scale_3;
 
-  logic signed [19:0] three_u_a2;
-  logic signed [15:0] three_u;
+  // -u A - floor(3 u A2 / 4) - floor(3 u / 2) as one sum, with the negated
+  // floor written as floor((3 - 3 x) / 4)
+
+  logic signed [21:0] input_sum;
   logic signed [15:0] input_terms;
   logic signed [16:0] level_product [8];
 
-  assign three_u_a2 = 20'(u_a2_2) * 20'sd3;
-  assign three_u = 16'(u_3) * 16'sd3;
-  assign input_terms = -u_a_2 - 16'(three_u_a2 >>> 2) - (three_u >>> 1);
+  assign input_sum = 22'sd3 - (22'(u_a_2) <<< 2) - (22'(three_halves_u_2) <<< 2) - 22'(u_a2_2) - (22'(u_a2_2) <<< 1);
+  assign input_terms = input_sum[17:2];
 
   always_comb begin
     for (int c = 0; c < 8; c++)
@@ -187,6 +203,7 @@ module dsm_bp4 (
     input_terms_3 <= input_terms;
     start_rest_3 <= start_constant_2 - u_a_2;
     level_product_3 <= level_product;
+    g_scale_3 <= 19'(5 * a2_2) - 19'sd24576;
   end
 
   // Stage 4: feedback table of X1H
@@ -196,16 +213,20 @@ module dsm_bp4 (
   logic [23:0]        minus_a_digits_4;
   logic signed [15:0] minus_g_4 [8];
   logic signed [16:0] level_product_4 [8];
+  logic [29:0]        minus_a_a2_4;
+  logic [29:0]        p1_constant_4;
+  logic [1:0]         a_low_4;
+  logic [17:0]        u_a_ahead_4;
 
-  logic signed [18:0] g_scale;
   logic signed [15:0] minus_g [8];
-
-  assign g_scale = 19'(5 * a2_3) - 19'sd24576;
+  logic [31:0]        product_u_a_ahead;
 
   always_comb begin
     for (int c = 0; c < 8; c++)
-      minus_g[c] = 16'(-((g_scale * (2 * c - 7)) >>> 4));
+      minus_g[c] = 16'(-((g_scale_3 * (2 * c - 7)) >>> 4));
   end
+
+  assign product_u_a_ahead = digit_product({{18{u_3[13]}}, u_3}, a_digits_1);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -219,6 +240,10 @@ module dsm_bp4 (
     minus_a_digits_4 <= minus_a_digits_3;
     minus_g_4 <= minus_g;
     level_product_4 <= level_product_3;
+    minus_a_a2_4 <= -a_a2_3;
+    p1_constant_4 <= 30'(a_a2_3 * 7) + 30'd16380;
+    a_low_4 <= a_low_3;
+    u_a_ahead_4 <= product_u_a_ahead[27:10];
   end
 
   // Loop state and terms summed ahead
@@ -230,9 +255,10 @@ module dsm_bp4 (
   logic [7:0]         y_feedback;
   logic [7:0]         y_x1;
   logic [2:0]         y_ahead;
-  logic [11:0]        s;
+  logic [2:0]         y_rows;
   logic signed [15:0] x1h;
   logic signed [15:0] x1h_copy;
+  logic signed [15:0] x1h_quantizer;
   logic signed [15:0] rest;
   logic signed [15:0] minus_p1;
   logic signed [15:0] minus_p2;
@@ -246,12 +272,16 @@ module dsm_bp4 (
   // Quantizer loop
 
   logic signed [16:0] y_product;
+  logic signed [16:0] s_sum;
+  logic [11:0]        s;
   logic signed [12:0] sum_q;
   logic               in_range;
   logic [2:0]         decided;
   logic [7:0]         decided_hot;
 
   assign y_product = pick_17(level_product_4, y_quantizer);
+  assign s_sum = 17'(x1h_quantizer) + 17'(u_4);
+  assign s = saturate_12(s_sum[16:4]);
   assign sum_q = 13'(signed'(s)) + 13'(y_product >>> 6);
   assign in_range = sum_q[12:9] == 4'b0000 || sum_q[12:9] == 4'b1111;
   assign decided = in_range ? {~sum_q[9], sum_q[8:7]} : sum_q[12] ? 3'd0 : 3'd7;
@@ -269,9 +299,7 @@ module dsm_bp4 (
 
   // X1H loop
   // R, P1, P2 and the feedback enter halved, so that 2 mul(X1H, A) and the
-  // terms share one carry network, and their low bits are added apart. The
-  // carry-save tree is written out because s of the next step needs a second
-  // carry network over the same rows with u(m + 1) added.
+  // terms share one carry network, and their low bits are added apart.
 
   logic signed [15:0] feedback;
   logic [2:0]         low_bits;
@@ -312,40 +340,28 @@ module dsm_bp4 (
   assign loop_sum = level_5[0] + level_5[1];
   assign x1h_next = {loop_sum[26:12], low_bits[0]};
 
-  // Partial sum s of the next step
-  // X1H wraps at 16 bits and its sum with u must not, so bit 15 of the half
-  // sum is put right from bits 15 and 14 of the loop sum.
-
-  logic [1:0]         u_low_bits;
-  logic signed [14:0] u_half;
-  logic [31:0]        u_row;
-  logic [1:0][31:0]   s_rows;
-  logic [31:0]        s_loop_sum;
-  logic [15:0]        s_half;
-
-  assign u_low_bits = 2'(low_bits[0]) + 2'(u_3[0]);
-  assign u_half = 15'(u_3 >>> 1) + 15'(u_low_bits[1]);
-  assign u_row = {{5{u_half[14]}}, u_half, 12'd0};
-  assign s_rows = carry_save(level_5[0], level_5[1], u_row);
-  assign s_loop_sum = s_rows[0] + s_rows[1];
-  assign s_half = s_loop_sum[27:12] ^ {loop_sum[27] ^ loop_sum[26], 15'd0};
-
   // P1 of the next step
-  // x1 = X1H + K1(Y) wraps at 16 bits. Its product is taken from X1H and K1
-  // apart, and the wrap is put back as 2^16 times the coefficient, so no carry
-  // network stands in front of the partial products.
+  // With rho = A Y mod 4, -K1(Y) A2 is (rho A2 - Y A A2) / 4, so the level
+  // only selects rows of the registered product A A2 and of A2, and the sum
+  // is taken four times over. x1 wraps at 16 bits, and the wrap is put back
+  // as 2^16 times the coefficient.
 
   logic signed [14:0] k1;
   logic signed [16:0] x1_sum;
   logic signed [15:0] x1;
   logic signed [15:0] wrap_a2;
-  logic [31:0]        x1_a2_sum;
+  logic [1:0]         rho;
+  logic [29:0]        level_rows;
+  logic [29:0]        x1_a2_sum;
 
   assign k1 = 15'(pick_17(level_product_4, y_x1) >>> 2);
   assign x1_sum = 17'(x1h_copy) + 17'(k1);
   assign x1 = x1_sum[15:0];
   assign wrap_a2 = x1_sum[16:15] == 2'b01 ? 16'({a2_3, 4'd0}) : x1_sum[16:15] == 2'b10 ? -16'({a2_3, 4'd0}) : 16'sd0;
-  assign x1_a2_sum = digit_product({{16{x1h_copy[15]}}, x1h_copy}, minus_a2_digits_3) + digit_product({{17{k1[14]}}, k1}, minus_a2_digits_3) + 32'd4095 + {4'd0, wrap_a2, 12'd0};
+  assign rho = {a_low_4[1] ^ (a_low_4[0] & y_rows[0]), a_low_4[0]};
+  assign level_rows = (y_rows[2] ? minus_a_a2_4 << 3 : 30'd0) + (y_rows[1] ? minus_a_a2_4 << 2 : 30'd0) + (y_rows[0] ? minus_a_a2_4 << 1 : 30'd0)
+                    + (rho[0] ? 30'(a2_3) : 30'd0) + (rho[1] ? 30'(a2_3) << 1 : 30'd0);
+  assign x1_a2_sum = 30'(digit_product({{16{x1h_copy[15]}}, x1h_copy}, minus_a2_digits_3) << 2) + level_rows + p1_constant_4 + {wrap_a2[15:0], 14'd0};
 
   // P2 of the next step
   // With D = floor(u(m-1) A / 1024) - A y(m-1) and d = D mod 4,
@@ -365,21 +381,19 @@ module dsm_bp4 (
   // R = input terms + H - 2 x1(m), where H holds all of H but the product
   // -2 mul(x1(m-1), A), which is added here from the registered x1.
 
-  logic [15:0]        r_half;
-  logic [31:0]        r_sum;
+  logic [26:0]        r_sum;
 
-  assign r_half = 16'(input_terms_3 >>> 1) + 16'(held >>> 1) - 16'(x1h_copy) - 16'(k1) + 16'(input_terms_3[0] & held[0]);
-  assign r_sum = digit_product({{16{x1_last[15]}}, x1_last}, minus_a_digits_3) + 32'd4095 + {5'd0, r_half[14:0], 12'd0};
+  assign r_sum = 27'(digit_product({{16{x1_last[15]}}, x1_last}, minus_a_digits_3)) + 27'd4095
+               + (27'(input_terms_3 >>> 1) << 12) + (27'(held >>> 1) << 12) - (27'(x1h_copy) << 12) - (27'(k1) << 12)
+               + (27'(input_terms_3[0] & held[0]) << 12);
 
   // H of the step after, without its product
   // -floor(15 r / 16) with r = u - 1024 y is -floor(15 u / 16) + 960 y.
 
   logic signed [15:0] level_960;
-  logic [31:0]        u_a_next;
   logic signed [17:0] u_fifteen;
 
   assign level_960 = 16'(16'sd1920 * signed'({1'b0, y_ahead})) - 16'sd6720;
-  assign u_a_next = digit_product({{18{u_4[13]}}, u_4}, a_digits_2);
   assign u_fifteen = 18'(u_4) * 18'sd15;
 
   // A restart loads the terms of the start state, in which every earlier u and
@@ -390,7 +404,7 @@ module dsm_bp4 (
     if (restart) begin
       x1h <= '0;
       x1h_copy <= '0;
-      s <= 12'(u_3 >>> 4);
+      x1h_quantizer <= '0;
       rest <= start_rest_3;
       minus_p1 <= '0;
       minus_p2 <= '0;
@@ -401,14 +415,14 @@ module dsm_bp4 (
     end else begin
       x1h <= x1h_next;
       x1h_copy <= x1h_next;
-      s <= saturate_12(s_half[15:3]);
+      x1h_quantizer <= x1h_next;
       rest <= {r_sum[26:12], input_terms_3[0] ^ held[0]};
-      minus_p1 <= x1_a2_sum[27:12];
+      minus_p1 <= x1_a2_sum[29:14];
       minus_p2 <= 16'(p2_sum >>> 4);
       held <= 16'(u_fifteen_last) + level_960 - x1_last;
       x1_last <= x1;
       u_fifteen_last <= -15'(u_fifteen >>> 4);
-      u_a_last <= u_a_next[27:10];
+      u_a_last <= u_a_ahead_4;
     end
   end
 
@@ -418,11 +432,13 @@ module dsm_bp4 (
       y_feedback <= 8'b0001_0000;
       y_x1 <= 8'b0001_0000;
       y_ahead <= 3'd4;
+      y_rows <= 3'd4;
     end else begin
       y_quantizer <= decided_hot;
       y_feedback <= decided_hot;
       y_x1 <= decided_hot;
       y_ahead <= decided;
+      y_rows <= decided;
     end
   end
 
