@@ -25,7 +25,7 @@ and in the model document.
      - high
      - Poles at radius 1/2. The notch zeros are unchanged and the peak gain
        falls to about 3.
-     - ``model/stability.py`` (stable input range of each stage at 0 to
+     - ``model/stable_range.py`` (stable input range of each stage at 0 to
        200 MHz); bench runs ``offsets`` and ``overload``.
    * - R2
      - Look-ahead resonators add unit-circle poles outside the loop's reach. A
@@ -35,23 +35,23 @@ and in the model document.
      - No transfer-function look-ahead. The loop filter runs in direct form
        with one-cycle internal loops, and a persistent overload clears the
        loop-filter state.
-     - ``model/switching.py`` (states through plan switches over 10^6 steps);
-       bench run ``switch``.
+     - ``model/plan_switch.py`` (states through plan switches over 10^6
+       steps); bench run ``plan_switch``.
    * - R3
      - The interleave I, Q, -I, -Q sends Q one pulse bit after I, which leaves
        an image at -17 dBc for a tone at +200 MHz.
      - high
      - The alignment stage delays I by one eighth of a sample against Q, and
        the specification states the sign convention.
-     - ``model/image.py`` (image with and without alignment); bench run
-       ``offsets`` compares the RTL with the model.
+     - ``model/iq_image.py`` (-17.0 dBc without alignment, -58.1 dBc with
+       it); bench run ``offsets`` compares the RTL with the model.
    * - R4
      - Both stages run at clk_dsm, so the single-bit stage sets the in-band
        noise, and the plan claimed the benefit of a cascade.
      - medium
      - No fix within the requirements. The claim is removed and the model
        document states the cascade's in-band noise.
-     - ``model/cascade.py``.
+     - ``model/inband_noise.py``.
    * - R5
      - Counting matched samples over the input window made samples still in
        flight at its end lower the throughput figure.
@@ -72,7 +72,7 @@ and in the model document.
        middle or passed on in part.
      - medium
      - After reset a node discards ``ring_in`` until one idle cycle.
-     - Bench run ``ring_reset``.
+     - Bench run ``ring``.
    * - R8
      - Sixteen chains within 10% need about 680 ring-domain flops of 12,000,
        and the ring domain first held 330 to 470.
@@ -80,8 +80,9 @@ and in the model document.
      - The band-plan table, its switch logic, the read-back word and the
        status counters live in the ring domain. No logic is added to fill a
        chain; a remaining miss is listed with its counts.
-     - Flop count by domain at the first synthesis; the chain check on the
-       stitched netlist.
+     - Flop count by domain at each synthesis (840, then 698 once two
+       redundant copies were removed); the chain check of
+       ``scripts/check_layout.py`` on the stitched design.
    * - R9
      - A controller of five cells before the tree put the capture insertion
        at 420 to 525 ps against 420.
@@ -89,7 +90,8 @@ and in the model document.
      - One AO22 output gate for bypass and switch, so the capture path is
        buffer, clock gate and one gate. Budget 130 ps to the controller output
        and 290 ps of tree.
-     - Tree report split at the controller output after the first clock tree.
+     - ``make check-targets``: 119 to 140 ps to the controller output and
+       315 to 341 ps in all at SS on the first routed layout.
    * - R10
      - In shift, scan_clk reaches the clk_bb flops through both controllers in
        about 570 ps, so a 420 ps cap in every mode fails.
@@ -114,8 +116,8 @@ and in the model document.
      - high
      - The scan side is enabled through a latch that is transparent while
        scan_clk is low, and scan_en changes only with scan_clk low.
-     - Controller netlist simulation across shift, capture and shift again;
-       the scan shift simulation after a capture.
+     - ``make check-occ`` across shift, capture and shift again;
+       ``make check-scan`` flushes every chain after captures.
    * - C2
      - A fast-domain reset of eight clk_dsm cycles falls between two clk_ring
        edges, so the ring keeps ENABLE and its toggles while the fast sides

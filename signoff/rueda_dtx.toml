@@ -66,3 +66,41 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_bb_n", "rst_dsm_n", "rst_ring_n"]
+reason = "asynchronous port resets, each taken only by its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan_*.u_fifo.write_gray", "u_chan_*.u_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, bounded to one clk_dsm period so one value's bits arrive within a read cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan_*.u_fifo.write_active", "u_chan_*.u_fifo.read_active", "u_chan_*.u_fifo.wr_overflow", "u_chan_*.u_fifo.rd_underflow", "u_chan_*.u_bb_ctrl.command_ack", "u_chan_*.u_bb_ctrl.load_request", "u_chan_*.u_bb_ctrl.running", "u_chan_*.u_dsm_ctrl.load_ack", "u_chan_*.u_dsm_ctrl.status_request", "u_chan_*.u_node.dsm_status_ack", "u_chan_*.u_node.enable", "u_chan_*.u_plan.command_request", "u_reset_hub.busy", "u_reset_hub.request_bb", "u_reset_hub.request_dsm", "u_reset_hub.u_sync_busy_bb.stage2", "u_reset_hub.u_sync_busy_dsm.stage2", "u_occ_bb.done", "u_occ_bb.g_scan_request.capture_request"]
+reason = "single-bit levels: the FIFO side flags, the requests and acknowledgements of the four-phase handshakes, the channel enable, the reset hub's requests and holds, and the controllers' capture handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan_*.u_plan.command_*", "u_chan_*.u_node.staging*", "u_chan_*.u_plan.active_word*"]
+reason = "settings, plan word and table word held by the ring side from before its request until the acknowledgement; clk_bb takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan_*.u_bb_ctrl.load_a", "u_chan_*.u_bb_ctrl.load_a2", "u_chan_*.u_bb_ctrl.load_start"]
+reason = "notch coefficients and the start flag held by clk_bb until clk_dsm acknowledges; clk_dsm takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan_*.u_bb_ctrl.command_readback", "u_chan_*.u_dsm_ctrl.status_report"]
+reason = "table read data and status reports held by the fast side until the ring side acknowledges; the ring takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "the last flop of each chain drives scan_out, which carries chain data only in shift; in func and capture the port is not read"
