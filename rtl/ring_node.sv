@@ -207,8 +207,12 @@ module ring_node #(
           ADDR_TABLE_ADDR_LO: table_address[7:0] <= ring_in;
           ADDR_TABLE_ADDR_HI: table_address[9:8] <= ring_in[1:0];
           default: begin
-            if (write_staging && !busy)
-              staging[register_address[2:0] * 8 +: 8] <= ring_in;
+            // One compare per byte. A computed part-select start came out of
+            // the netlist reader as an out-of-range select, which the
+            // simulator zeroes.
+            for (int k = 0; k < 8; k++)
+              if (write_staging && !busy && register_address[2:0] == 3'(k))
+                staging[8 * k +: 8] <= ring_in;
           end
         endcase
       end else if (table_request) begin
