@@ -49,7 +49,8 @@ module rueda_dtx_tb;
   localparam int PLAN_0_TURNED = 6;
   localparam int PLAN_0_HOT = 7;
   localparam int PLAN_100_TURNED = 8;
-  localparam int PLAN_COUNT = 9;
+  localparam int PLAN_FAR_NOTCH = 9;
+  localparam int PLAN_COUNT = 10;
   localparam int PLAN_LAST = 127;
 
   // Half periods in ps. The two clk_dsm phases differ by 1 ps to make its period 889 ps.
@@ -68,6 +69,7 @@ module rueda_dtx_tb;
   localparam int STOP_TIMEOUT = 1500;
   localparam int DSM_RESET_LATENCY = 4;
   localparam int WORKLOAD_SAMPLES = 20000;
+  localparam int FAR_NOTCH_SWITCHES = 10;
 
   // Monitor states and queue markers
   localparam int MON_OFF = 0;
@@ -510,6 +512,7 @@ module rueda_dtx_tb;
       plan_words[PLAN_0_TURNED] = make_plan(0.0, 300, 600);
       plan_words[PLAN_0_HOT] = make_plan(0.0, 0, 1023);
       plan_words[PLAN_100_TURNED] = make_plan(100.0e6, 200, 700);
+      plan_words[PLAN_FAR_NOTCH] = {24'd0, 10'd0, 10'd512, 20'h7FFFF};
       plan_words[PLAN_LAST] = make_plan(-100.0e6, 1023, 256);
     endfunction
 
@@ -1380,6 +1383,26 @@ module rueda_dtx_tb;
       clear_status(0);
       ring_wait(10);
       expect_status(0, 8'b0001_0000, 8'b0000_0000, "after STATUS_CLEAR of a stopped channel");
+
+      // The second stage never overloads at the block's own offsets, so we switch the notch between
+      // DC and the top of the coefficient range (a near +2) under full-scale input
+      clear_status(1);
+      dfe_mode[0] = DFE_FULL;
+      dfe_mode[1] = DFE_FULL;
+      start_channel(0, PLAN_0, SOURCE_DFE);
+      start_channel(1, PLAN_0, SOURCE_DFE);
+      wait_both(400);
+      for (int k = 0; k < FAR_NOTCH_SWITCHES; k++) begin
+        for (int ch = 0; ch < 2; ch++)
+          switch_plan(ch, k % 2 == 0 ? PLAN_FAR_NOTCH : PLAN_0);
+        for (int ch = 0; ch < 2; ch++)
+          wait_switch(ch, k + 1, 100);
+      end
+      for (int ch = 0; ch < 2; ch++)
+        check(live_overloads[ch] > 0, $sformatf("channel %s: the notch switches did not overload the model", channel_name(ch)));
+      stop_both();
+      for (int ch = 0; ch < 2; ch++)
+        expect_overload_status(ch, "after the notch switches");
     endtask
 
     task traffic_for_reset(bit odd);
@@ -1808,7 +1831,7 @@ module rueda_dtx_tb;
       read_regs(1, REG_TABLE_ADDR_LO, 2, values);
       check(values[0] === 8'h01 && values[1][1:0] === 2'b01, $sformatf("channel B TABLE_ADDR after three reads from 0FE is %p", values));
 
-      // Refusals while channel A runs
+      // Refusals while a channel runs
       dfe_mode[0] = DFE_FULL;
       table_read(0, TABLE_PLAYBACK, 255, readback, valid);
       start_channel(0, PLAN_0, SOURCE_DFE);
@@ -1829,6 +1852,13 @@ module rueda_dtx_tb;
       table_write(1, TABLE_PLAYBACK, 0, written);
       wait_not_busy(1);
       expect_reg(1, REG_DROPPED_WRITES, 8'h00, "after a table write to the disabled channel");
+      dfe_mode[1] = DFE_FULL;
+      start_channel(1, PLAN_0, SOURCE_DFE);
+      wait_steps(1, 300);
+      table_command(1, TABLE_PLAYBACK, 2, 2);
+      wait_not_busy(1);
+      expect_status(1, 8'b0010_0000, 8'b0000_0000, "after a refused playback read");
+      expect_reg(1, REG_REFUSED_READS, 8'h01, "after a refused playback read");
 
       // STATUS_CLEAR against gaps that keep coming, then against none
       dfe_mode[0] = DFE_GAPS;
@@ -1855,6 +1885,22 @@ module rueda_dtx_tb;
       repeat (260)
         write_reg(0, REG_TABLE_CMD, 8'h02);
       expect_reg(0, REG_REFUSED_READS, 8'hFF, "after 260 refused reads");
+
+      // Gap flags still in the alignment stage at a stop must not reach the next start
+      dfe_mode[0] = DFE_IDLE;
+      dfe_mode[1] = DFE_IDLE;
+      for (int ch = 0; ch < 2; ch++)
+        wait_steps(ch, steps_checked[ch] + 100);
+      stop_both();
+      dfe_mode[0] = DFE_FULL;
+      dfe_mode[1] = DFE_FULL;
+      for (int ch = 0; ch < 2; ch++) begin
+        clear_status(ch);
+        start_channel(ch, PLAN_0, SOURCE_DFE);
+      end
+      wait_both(300);
+      for (int ch = 0; ch < 2; ch++)
+        expect_status(ch, 8'b0000_1001, 8'b0000_0001, "after a start that followed gaps");
       stop_both();
 
       // The dropped write left A's table alone, and B took the same write
