@@ -564,6 +564,14 @@ Every flop except the controllers' own is a scan flop. There are 16 chains,
 each within one domain, with lengths within 10% of each other. No chain ends
 on a synchronizer's first stage. Clock gates take scan_en on their test enable.
 
+RTL freeze
+==========
+
+The RTL was frozen at commit 12b0b16, once the routed layout passed the
+sign-off command's timing and layout groups and the testbench covered 98.9%
+of the RTL's lines and 97.5% of its branches. A later change of ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message.
+
 Implementation plan
 ===================
 

@@ -54,3 +54,21 @@ count. Each row links the record that explains it.
      - 0
      - 
      - 57.1%
+   * - :doc:`r03-second-layout`
+     - 17d2ee8
+     - placement
+     - -9.1 / -28.0
+     - -27.7 / -68.6
+     - 
+     - 
+     - 
+     - 76,115 synthesized
+   * - :doc:`r03-second-layout`
+     - 17d2ee8
+     - detailed route
+     - +14.2 / +125.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 81,182, 58.2%
