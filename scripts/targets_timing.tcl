@@ -370,6 +370,13 @@ proc run_session {mode corner def_file} {
     read_corner $corner
     read_layout $def_file
     set sdc_file $::root/constraints/$mode.sdc
+    # In func.sdc test_mode is held at 0, which makes each controller's clock
+    # gate enable a constant 1, and OpenSTA then passes no rising edge through
+    # the gate. The flow's constraints leave the test pins free and time the
+    # same cells and wires, so func is measured from them.
+    if {$mode eq "func"} {
+        set sdc_file $::root/constraints/flow.sdc
+    }
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 
