@@ -47,3 +47,21 @@ set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_ring]
 # clk_dsm to ring: status report
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_dsm] -to [get_clocks clk_ring]
+
+# Scan ports
+# Outside shift the chains run on the functional clocks, which have no phase
+# relation to the tester's scan_clk. The heads ignore scan_in while scan_en is
+# low, and scan_out is read only while the captured values are unloaded on
+# scan_clk. We bound both ends to one scan_clk period, as in shift, which keeps
+# the 5 ns port budget, and drop the hold check between the unrelated clocks.
+set functional_clocks [get_clocks {clk_dsm clk_bb clk_ring}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# scan_in to the chain heads
+set_max_delay 10000 -ignore_clock_latency -from $scan_inputs -to $functional_clocks
+set_false_path -hold -from $scan_inputs -to $functional_clocks
+
+# Chain tails to scan_out
+set_max_delay 10000 -ignore_clock_latency -from $functional_clocks -to $scan_outputs
+set_false_path -hold -from $functional_clocks -to $scan_outputs

@@ -18,3 +18,13 @@ source $sdc_dir/ports.sdc
 set request_inputs [get_pins -hierarchical {u_occ_*.u_sync_request.stage1*/D}]
 set_max_delay 888.9 -ignore_clock_latency -to $request_inputs
 set_false_path -hold -to $request_inputs
+
+# Reset ports
+# The resets are asynchronous in every mode, although ports.sdc puts each
+# input on scan_clk here. They reach only the first stages of the reset
+# synchronizers, which take scan data while scan_en is high. We bound them to
+# one scan_clk period, which covers the 5 ns budget, and drop the hold check
+# as in func mode.
+set reset_ports [get_ports {rst_bb_n rst_dsm_n rst_ring_n}]
+set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
