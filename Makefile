@@ -3,8 +3,9 @@
 .DEFAULT_GOAL := all
 
 PNR_DIR ?= build/pnr
-SCAN_NETLIST ?= $(PNR_DIR)/6_place.v
-TARGETS_DEF ?= $(PNR_DIR)/8_global_route.def
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
+TARGETS_DEF ?= $(PNR_DIR)/final.def
+TARGETS_SPEF ?= $(PNR_DIR)/final.spef
 
 include tools/tools.mk
 include tools/checks.mk
@@ -14,16 +15,20 @@ PNR_SDC ?= constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 PYTHON ?= python3
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_VIEW_CMD ?= openroad -no_splash -exit
 SIGNOFF ?= signoff
 
 export PNR_DIR PNR_SDC
 export PNR_NETLIST = $(NETLIST)
 
-.PHONY: all ci ci-place floorplan pdn scan-swap global-place scan-stitch place \
-        cts global-route check-layout layout-image signoff-early clean-pnr
+include flow/handoff.mk
 
-all: place check-layout
+.PHONY: all ci ci-place ci-signoff ci-equiv floorplan pdn scan-swap global-place scan-stitch place \
+        cts global-route route eco final gds check-layout layout-image signoff-early \
+        signoff-layout signoff clean-pnr
+
+all: gds check-layout
 
 # Layout stages
 # Each stage opens the database of the one before and saves its own, with a
@@ -33,7 +38,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(PNR_CMD) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(2).log; exit 1; }; \
-	grep -E '^(Floorplan|Power grid|Scan|Global placement|Placement|Clock tree|Global route): ' \
+	grep -E '^(Floorplan|Power grid|Scan|Global placement|Placement|Clock tree|Global route|Detailed route|ECO|Final): ' \
 	  $(PNR_DIR)/$(2).log || true; \
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
@@ -62,6 +67,21 @@ $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_F
 $(PNR_DIR)/8_global_route.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call run_stage,global_route,8_global_route)
 
+$(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_global_route.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run_stage,route,9_route)
+
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run_stage,eco,10_eco)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run_stage,final,final)
+
+# GDS, streamed by KLayout from the final DEF with the kit's cell layouts
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/merge_gds.py flow/settings.tcl
+	$(PYTHON_KLAYOUT) flow/merge_gds.py --settings flow/settings.tcl $(PNR_DIR)/final.def $@ \
+	  > $(PNR_DIR)/final_gds.log 2>&1 || { tail -5 $(PNR_DIR)/final_gds.log; exit 1; }
+	tail -1 $(PNR_DIR)/final_gds.log
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan-swap: $(PNR_DIR)/3_scan_swap.odb
@@ -70,20 +90,27 @@ scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
 place: $(PNR_DIR)/6_place.odb
 cts: $(PNR_DIR)/7_cts.odb
 global-route: $(PNR_DIR)/8_global_route.odb
+route: $(PNR_DIR)/9_route.odb
+eco: $(PNR_DIR)/10_eco.odb
+final: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
 
 # Floorplan and scan targets
-# CHECK_STAGE picks the DEF, by default the placed design. Misses listed in
+# CHECK_STAGE picks the DEF, by default the final design. Misses listed in
 # the pending file are reported as open.
-CHECK_STAGE ?= 6_place
+CHECK_STAGE ?= final
 PENDING ?= signoff/pending
 CHECK_LAYOUT = $(PYTHON) scripts/check_layout.py --settings flow/settings.tcl --pending $(PENDING) --def
 check-layout: $(PNR_DIR)/$(CHECK_STAGE).odb scripts/check_layout.py
 	$(CHECK_LAYOUT) $(PNR_DIR)/$(CHECK_STAGE).def
 
 # Picture for the README
-IMAGE_STAGE ?= 6_place
+# At 0.5 um a pixel the routed block makes a PNG of about 250 kB.
+IMAGE_STAGE ?= final
+IMAGE_RESOLUTION ?= 0.5
 layout-image: $(PNR_DIR)/$(IMAGE_STAGE).odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen PNR_IMAGE_STAGE=$(IMAGE_STAGE) $(LAYOUT_VIEW_CMD) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PNR_IMAGE_STAGE=$(IMAGE_STAGE) PNR_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  $(LAYOUT_VIEW_CMD) flow/image.tcl
 
 # Sign-off's early checks on the placed database
 EARLY_STAGE ?= 5_scan_stitch
@@ -91,16 +118,41 @@ SIGNOFF_CONFIG ?= signoff/rueda_dtx.toml
 signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/$(EARLY_STAGE).def
 
-# CI: the flow through global placement and scan stitching, whose stages stop
-# on unconstrained endpoints, constraints that match nothing, illegal macros
-# and unconnected supply pins, then the floorplan and scan targets and
-# sign-off's early checks on the stitched design.
+# CI: sign-off's checks of the design and bench, the flow through global
+# placement and scan stitching, whose stages stop on unconstrained endpoints,
+# constraints that match nothing, illegal macros and unconnected supply pins,
+# then the floorplan and scan targets, sign-off's early checks on the stitched
+# design and the equivalence of its netlist with the RTL.
+CI_SIGNOFF_GROUPS ?= lock,design,bench
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
+
 ci-place: $(PNR_DIR)/5_scan_stitch.odb scripts/check_layout.py
 	$(CHECK_LAYOUT) $(PNR_DIR)/5_scan_stitch.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_scan_stitch.def
 
-ci: ci-place
+ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
+
+ci: ci-signoff ci-place ci-equiv
+
+# Sign-off
+# signoff-layout runs the layout and timing groups alone, which takes a
+# fraction of the memory of a whole run. signoff builds everything to GDS,
+# then runs the whole sign-off, the project's own checks and the floorplan and
+# scan targets on the final layout, and fails if any of them failed.
+LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
+signoff-layout: $(PNR_DIR)/final.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout
+
+signoff: $(PNR_DIR)/final.gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(CHECK_LAYOUT) $(PNR_DIR)/final.def || status=1; \
+	exit $$status
 
 clean-pnr:
-	rm -f $(PNR_DIR)/[0-9]_*.odb $(PNR_DIR)/[0-9]_*.def $(PNR_DIR)/[0-9]_*.log \
-	  $(PNR_DIR)/[0-9]_*.v $(PNR_DIR)/[0-9]_*.txt $(PNR_DIR)/[0-9]_*.tsv $(PNR_DIR)/[0-9]_*.png
+	rm -f $(PNR_DIR)/[0-9]*_*.odb $(PNR_DIR)/[0-9]*_*.def $(PNR_DIR)/[0-9]*_*.log \
+	  $(PNR_DIR)/[0-9]*_*.v $(PNR_DIR)/[0-9]*_*.txt $(PNR_DIR)/[0-9]*_*.tsv $(PNR_DIR)/[0-9]*_*.png \
+	  $(PNR_DIR)/[0-9]*_*.spef $(PNR_DIR)/[0-9]*_*.rpt $(PNR_DIR)/final.* $(PNR_DIR)/final_*

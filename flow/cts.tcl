@@ -112,7 +112,13 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold in the sign-off modes
+add_signoff_modes
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -120,6 +126,7 @@ estimate_parasitics -placement
 report_design_size "Clock tree"
 report_clock_slack "Clock tree"
 report_clock_slack "Clock tree" min
+report_mode_slack "Clock tree"
 report_tree_targets "Clock tree"
 
 save_stage 7_cts

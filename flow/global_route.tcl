@@ -20,7 +20,13 @@ global_route -congestion_iterations 100 -congestion_report_file $result_dir/8_co
 # repaired again on them and the touched nets are rerouted.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold in the sign-off modes
+add_signoff_modes
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -28,6 +34,7 @@ estimate_parasitics -global_routing
 report_design_size "Global route"
 report_clock_slack "Global route"
 report_clock_slack "Global route" min
+report_mode_slack "Global route"
 report_tree_targets "Global route"
 
 save_stage 8_global_route

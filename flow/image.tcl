@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage [setting_from_env PNR_IMAGE_STAGE 6_place]
 set picture [file normalize [setting_from_env PNR_IMAGE $result_dir/$stage.png]]
+set resolution [setting_from_env PNR_IMAGE_RESOLUTION 0.25]
 
 read_lefs
 read_def $result_dir/$stage.def
@@ -15,5 +16,5 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $picture
+save_image -resolution $resolution {*}$options $picture
 puts "wrote $picture"

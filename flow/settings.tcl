@@ -24,9 +24,12 @@ set flavours {R L SL}
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-# SLVT is capped at 28% of the cells and synthesis spends it on the
-# modulator loops, so the layout repairs take RVT and LVT only.
+# SLVT is capped at 28% of the cells. Synthesis spends it on the modulator
+# loops, and only setup repair may add more, on the paths that fail. Repairs
+# of slew, load and hold take RVT and LVT only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *_ASAP7_75t_SL}
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_cap 0.28
 
 # Timing corners
 # Placement times setup at the slow corner alone. From the clock tree on,
@@ -104,9 +107,34 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_reach 15.0
 set hold_margin 10
+set signoff_modes {func shift capture}
 
 # Global routing
 set routing_adjustment 0.25
+
+# Detailed routing and fill
+# Fillers go in ahead of the router, so that it sees the decaps' M1. The
+# filler placer matches each gap's threshold implant, so every flavour is named.
+set route_iterations 64
+set filler_cells {}
+foreach flavour $flavours {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$flavour
+    }
+}
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# GDS
+# The SRAM and register file masters have no layout in the kit and stay empty
+# cells in the GDS.
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set gds_files [lmap flavour $flavours {string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds}]
+set gds_allow_empty {^fake}
+
+# ECO
+# Slack in ps below which the routed design is repaired
+set eco_setup_margin [setting_from_env PNR_ECO_SETUP_MARGIN 0]
+set eco_hold_margin [setting_from_env PNR_ECO_HOLD_MARGIN 0]
 
 # Scan
 set scan_chains 16

@@ -20,6 +20,7 @@ EAST = ["clk_dsm", "rst_dsm_n", "pulse_a*", "pulse_b*"]
 NORTH = ["clk_ring", "rst_ring_n", "ring_*", "scan_*", "test_mode"]
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER_DEPTH = 64
 
 
 def read_settings(path):
@@ -127,8 +128,14 @@ def read_def(path):
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", head)
         for layer, coordinates in re.findall(r"(?:ROUTED|NEW) (M\d+) ([^N]*)", routing):
             design["routed_layers"].add(layer)
+            points = []
+            for x, via in re.findall(r"\( (\S+) \S+(?: \S+)? \)|(VIA67\w*)", coordinates):
+                if x:
+                    points.append(points[-1] if x == "*" else int(x))
+                elif points:
+                    design["routed_m7"].append(points[-1])
             if layer == "M7":
-                design["routed_m7"].extend(int(x) for x in re.findall(r"\( (-?\d+) ", coordinates))
+                design["routed_m7"].extend(points)
     return design
 
 
@@ -208,8 +215,9 @@ def main():
     # Utilization
     area = 0.0
     for master, *_ in design["components"].values():
-        size = masters[master]["size"]
-        area += size[0] * size[1]
+        if masters[master]["class"] != "CORE SPACER":
+            size = masters[master]["size"]
+            area += size[0] * size[1]
     utilization = area / (width * height)
     target = float(settings["core_utilization"])
     check.expect("utilization", target - 0.01 <= utilization <= target + 0.10,
@@ -376,7 +384,7 @@ def main():
         """Scan inputs that the net reaches, directly or through buffers and inverters."""
         scan_loads = []
         nets = [net]
-        for _ in range(12):
+        for _ in range(BUFFER_DEPTH):
             buffered = []
             for current in nets:
                 for component, pin in design["nets"].get(current, []):
@@ -390,7 +398,7 @@ def main():
 
     def ends_at(net, seen=0):
         ports = [pin for component, pin in design["nets"].get(net, []) if component == "PIN"]
-        if ports or seen > 11:
+        if ports or seen >= BUFFER_DEPTH:
             return ports
         for component, pin in design["nets"].get(net, []):
             if component != "PIN" and pin == "A" and BUFFER.match(master_of(component)) \
