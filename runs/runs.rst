@@ -72,3 +72,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 81,182, 58.2%
+   * - :doc:`r04-first-signoff`
+     - 12b0b16 (RTL)
+     - sign-off, whole
+     - +22.0 (worst of all clocks)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 81,260, 58.4%
