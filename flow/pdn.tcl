@@ -16,6 +16,12 @@ set_voltage_domain -power VDD -ground VSS
 # core straps lose well under a millivolt to the logic, so the widths follow
 # the kit's own grid and the drop gathers over the macros. The M9 straps are
 # the block's supply pins.
+#
+# Sign-off's power run puts 95 mW on the block, because the macros' own
+# Liberty power comes on top of the 3 mW each. With M6 and M8 straps every
+# 5.4 um its drop reached 1.7% at the FIFO register files, over the block's
+# share of 1.5%, and most of it lay in the M5 to M6 vias there. A pitch of
+# 2.7 um halved the drop in our grid analysis, at either offset we tried.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -79,7 +79,7 @@ set m5_offset 0.300
 set macro_m5_pitch 2.160
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 5.400
+set m6_pitch 2.700
 set m6_offset 0.513
 set m9_width 1.600
 set m9_spacing 1.000
@@ -110,7 +110,9 @@ set hold_margin 10
 set signoff_modes {func shift capture}
 
 # Global routing
+# The supply straps take a quarter of M6 already, so M6 keeps a smaller reserve.
 set routing_adjustment 0.25
+set m6_routing_adjustment 0.15
 
 # Detailed routing and fill
 # Fillers go in ahead of the router, so that it sees the decaps' M1. The
