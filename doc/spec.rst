@@ -722,7 +722,7 @@ macros at 3 mW and about 20 mW of logic at 0.7 V draw 89 mA on each rail, and
      - vertical straps
    * - M6
      - 0.288
-     - 5.4
+     - 2.7
      - horizontal straps
    * - M7
      - 0.032
@@ -730,7 +730,7 @@ macros at 3 mW and about 20 mW of logic at 0.7 V draw 89 mA on each rail, and
      - landings between M6 and M8, off the reserved tracks
    * - M8
      - 0.288
-     - 5.4
+     - 2.7
      - horizontal straps over the M6 straps
    * - M9
      - 1.600
@@ -743,7 +743,10 @@ The logic draws about 1.2 uA/um2. A rail (M1 and M2 together, about
 logic sets none of the widths. The macros set them: an SRAM draws 4.3 mA
 through its M4 pins, and a 32x46 register file draws the same current
 through a sixth of the area. The macro grids therefore halve the M5 pitch
-over the SRAMs and quarter it over the register files. M6 and M8 both run
+over the SRAMs and quarter it over the register files. With M6 and M8 every
+5.4 um the drop still gathered in the M5 to M6 vias over the register files
+(1.67% in sign-off's power run, which adds the macros' own Liberty power to
+the 3 mW each), so M6 and M8 run every 2.7 um, which gave 1.03%. M6 and M8 both run
 east-west, so they meet only through M7 landings of one track, on the first
 free track of every tenth group of three, with three V6 and three V7 cuts
 each.

@@ -50,6 +50,22 @@ from its own supply pin. The merge now leaves the SRAM and register file
 cells empty, so the deck sees them as black boxes, and it passed on two draws
 of windows (seeds 1 and 7).
 
+The layout was rebuilt while this run went on: at 11:28 the flow replaced
+the routed database with one whose M6 and M8 straps run every 2.7 um instead
+of 5.4 um, to bring the drop of 1.67% under the block's 1.5% share, so the
+checks that started after that read the new layout. The layout groups were
+then run again on the new layout alone, and all passed:
+
+.. code-block:: text
+
+    PASS  placement, macros, grid, routing (0 router violations), lvs, drc (0), clocks, electrical
+    PASS  power  95.4 mW
+    PASS  ir     1.03%
+    PASS  slack  setup_slack_ns=0.017987 hold_slack_ns=0.009271
+
+The netlist-level checks (gate simulation, rtl, equivalence, structure and
+crossings) were not repeated on the new layout.
+
 Figures that rest on the SRAM and register file models (their timing, power
 and drop) are estimates, since the kit has typical views only. The survivors
 of the mutants check are listed in ``signoff/pending`` with the reason for

@@ -81,3 +81,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 81,260, 58.4%
+   * - :doc:`r04-first-signoff`
+     - grid at 2.7 um
+     - sign-off, layout groups
+     - +18.0 (worst of all clocks)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 81,270, 58.4%

@@ -1,0 +1,9 @@
+name,figure,value
+rueda_dtx,bench_samples_per_kcycle,1000
+rueda_dtx,cell_area_um2,12253.5
+rueda_dtx,core_area_um2,33510.2
+rueda_dtx,die_area_um2,35154.4
+rueda_dtx,hold_slack_ns,0.009271
+rueda_dtx,period_ns,0.8889
+rueda_dtx,setup_slack_ns,0.017987
+rueda_dtx,synth_cells,76219
