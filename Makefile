@@ -122,8 +122,10 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # placement and scan stitching, whose stages stop on unconstrained endpoints,
 # constraints that match nothing, illegal macros and unconnected supply pins,
 # then the floorplan and scan targets, sign-off's early checks on the stitched
-# design and the equivalence of its netlist with the RTL.
-CI_SIGNOFF_GROUPS ?= lock,design,bench
+# design and the equivalence of its netlist with the RTL. Mutants and coverage
+# joined once the bench passed and the RTL was frozen; the mutants take about
+# 16 minutes of the run.
+CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
 
