@@ -65,9 +65,9 @@ proc read_constraints {} {
 # Sign-off modes
 # The flow's constraints leave test_mode and scan_en free, which hides some
 # port paths of the sign-off modes: every port runs on scan_clk in shift, and
-# the scan ports meet the functional clocks in func and capture. Each
-# sign-off mode therefore joins as a mode of its own at every corner, for hold
-# repair and for the reports. Setup is repaired before they join.
+# the scan ports meet the functional clocks in func. These modes therefore
+# join as modes of their own at every corner, for hold repair and for the
+# reports. Setup is repaired before they join.
 proc add_signoff_modes {} {
     foreach mode $::signoff_modes {
         read_sdc -mode $mode [file join $::root constraints $mode.sdc]

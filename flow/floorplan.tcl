@@ -124,6 +124,31 @@ foreach {channel edge} {u_chan_a north u_chan_b south} {
     $inst setPlacementStatus FIRM
 }
 
+# Clock controllers
+# Each controller stands against its own clock pin at the middle of its edge.
+# Left to global placement, both went next to the scan_clk pin on the north
+# edge, and the functional clocks took 135 to 141 ps to reach the controller
+# outputs. Only the named cells join the region, and the controllers' other
+# gates follow them.
+foreach {controller edge} {u_occ_bb west u_occ_dsm east} {
+    set left [expr {$edge eq "west" ? $core_margin : $core_margin + $width - $controller_width}]
+    set bottom [expr {$core_margin + $height / 2 - $controller_height / 2}]
+    set region [odb::dbRegion_create [block] $controller]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um $left] [um $bottom] [um [expr {$left + $controller_width}]] \
+        [um [expr {$bottom + $controller_height}]]
+    set group [odb::dbGroup_create $region $controller]
+    set members 0
+    foreach inst [[block] getInsts] {
+        if {[regexp "^$controller\[./\]" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "Floorplan: %s in (%.3f %.3f) (%.3f %.3f), %d cells" $controller $left $bottom \
+              [expr {$left + $controller_width}] [expr {$bottom + $controller_height}] $members]
+}
+
 foreach inst $macro_insts {
     set box [$inst getBBox]
     puts [format "Floorplan: %-42s %-17s %-3s (%.3f %.3f) (%.3f %.3f)" [$inst getName] \

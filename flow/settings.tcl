@@ -54,6 +54,8 @@ set width_step 1.728
 set core_margin 2.160
 set baseband_share 0.55
 set macro_channel 8.0
+set controller_width 8.0
+set controller_height 4.32
 set macro_halo 2.0
 set mouth_depth 6.0
 set min_row_width 14.0
@@ -107,7 +109,13 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_reach 15.0
 set hold_margin 10
-set signoff_modes {func shift capture}
+
+# Sign-off modes for hold repair
+# Capture mode stays out. The constraints pick each port's reference pin among
+# the registers' clock pins, and in the router's sessions the SRAM clock pins
+# count too, which in capture mode asked for 260 ps of hold that sign-off
+# does not see.
+set signoff_modes {func shift}
 
 # Global routing
 # The supply straps take a quarter of M6 already, so M6 keeps a smaller reserve.
