@@ -72,3 +72,11 @@ of the mutants check are listed in ``signoff/pending`` with the reason for
 each. Not run in this session: a second whole run with ``--record``; the
 record was written by a partial run of the lock, design, bench, size,
 placement and slack groups.
+
+A last rebuild held each clock controller in a region at its own clock pin
+(global placement had put both beside the scan_clk pin). On that layout the
+same layout groups pass again in 19 minutes (setup +18.4 ps, hold +8.8 ps,
+drop 1.03%, 81,788 cells, no DRC or router violation), and ``make
+check-targets`` now passes: the controllers take 76.1 and 76.7 ps of the
+insertion (130 ps planned) and the whole insertion is 257 and 267 ps of
+420. The netlist-level checks and ``make handoff`` were not rerun on it.

@@ -90,3 +90,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 81,270, 58.4%
+   * - :doc:`r04-first-signoff`
+     - controller regions
+     - sign-off, layout groups
+     - +18.4 (worst of all clocks)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 81,788, 58.5%
