@@ -76,6 +76,39 @@ Clocks and resets
      - tester
      - test only
 
+The chip's clock trees end at the block's clock pins and should allow for
+the block's own insertion, from the pin to the register clock pins. The
+whole sign-off run of the final layout (run records, "Whole sign-off of the
+final layout, and a rebuild from a clean checkout") measured these mean
+arrivals at the registers in func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_bb``
+     - 230 ps
+     - 170 ps
+     - 137 ps
+   * - ``clk_dsm``
+     - 239 ps
+     - 177 ps
+     - 143 ps
+   * - ``clk_ring``
+     - 186 ps
+     - 141 ps
+     - 116 ps
+   * - ``scan_clk`` (shift)
+     - 301 ps
+     - 224 ps
+     - 181 ps
+
+The worst hold slack inside the block in the same run is +8.8 ps at FF, so a
+few picoseconds lost to the chip's clock uncertainty still leave it met.
+
 The 2:1 lock keeps the FIFO level steady. A drift of more than 16 words (about
 28 ns of phase) ends in an underflow or overflow, which stops the channel
 until software disables and enables it again.
