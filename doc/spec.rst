@@ -575,7 +575,9 @@ review finding or a failing test, named in its commit message.
 Implementation plan
 ===================
 
-The block is built flat in one level. The derivations below fix the outline,
+The block is built flat in one level. It has no partitions, so its own timing
+at each corner is the whole timing, and no flat timing across levels is
+needed. The derivations below fix the outline,
 the macro and pin placement, the power grid and the clock budgets; the run
 records give the figures that each run measured.
 
