@@ -99,3 +99,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 81,788, 58.5%
+   * - :doc:`r05-final-signoff`
+     - 3f62b19 (rebuilt from a clean clone of 23486a4)
+     - sign-off, whole
+     - +18.4 (worst of all clocks)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 81,788, 58.5%
