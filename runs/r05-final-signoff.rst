@@ -116,15 +116,19 @@ Mutant survivors
 ----------------
 
 The five survivors over all modules are those of the earlier run, and the
-reasons on the pending row still hold. The command's own proofs of them end
-on its time limit of 20 s of processor time. Run again by hand with ten
+reasons on the pending row still hold. The command's own proofs of survivors
+5, 14, 19 and 25 ended on its limit of 20 s of processor time with no answer,
+and that of survivor 16 found a difference; that proof lets the inputs change
+at any time, which the DFE input window does not. Run again by hand with ten
 minutes of processor time each, the proof for the scan_en latch of the clk_bb
-controller (survivor 25) found a difference from a start of zeros in which
-scan_en changes while scan_clk is high, which the specification forbids, and
-the proof for bit 9 of the alignment stage's sum (survivor 5) ended
-undecided after ten minutes, although the bit cannot reach the rounded
-result. A patience setting large enough for that proof would multiply every
-other time limit of the command, so it was not raised.
+controller (survivor 25) found a difference in its first step from a start of
+zeros. Read in the RTL, a difference needs scan_en high while the latch still
+holds 0, which in use only a change of scan_en while scan_clk is high can
+give, and the specification forbids that. The proof for bit 9 of the alignment
+stage's sum (survivor 5) ended undecided after ten minutes; by the reasoning
+on the pending row the bit cannot reach the rounded result, but no proof shows
+it. A patience setting large enough for that proof would multiply every other
+time limit of the command, so it was not raised.
 
 The control-logic draw passes with two survivors, which were read in the
 mutated netlist and the RTL but given no test. Survivor 91 takes the clear
