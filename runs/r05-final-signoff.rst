@@ -143,6 +143,15 @@ plays; the command controller takes read data only in its wait state, which
 it never enters while the channel runs, and READBACK loads only when a read
 command ends.
 
+More DRC windows
+----------------
+
+The deck runs on 72 of the die's 360 windows, drawn by a seed. Three more
+runs of the drc check alone on the same GDS, with seeds 2, 3 and 4 (about 29
+minutes each, side by side), passed: no marker outside the rules that stock
+blocks break (32,680, 32,171 and 32,265 markers in 16, 15 and 14 such
+rules). How many windows the four draws share was not counted.
+
 Hand-off views
 --------------
 
