@@ -64,7 +64,7 @@ Step ``m`` is ready once samples 0 to ``floor(m / 2)`` have been pushed. The
 content of a sample reaches the modulators later than that. Q of sample ``n``
 is the phase-0 value of step ``2 (n + 5 + K)``, and I of sample ``n`` reaches
 the same step through the alignment filter, whose main tap has a delay of 5.
-With 31 taps (``K = 8``) that is step ``2n + 26``. The delay from a step to
+With 23 taps (``K = 6``) that is step ``2n + 22``. The delay from a step to
 the pulse port is a property of the RTL pipeline, so the testbench finds it
 by comparing the port against copies of the model at several offsets.
 
@@ -215,7 +215,7 @@ dozen steps.
 Bounded states through plan switches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole channel runs for 500,000 samples (10^6 steps, 31 taps) with a
+The whole channel runs for 500,000 samples (10^6 steps, 23 taps) with a
 complex baseband tone at 1 MHz, at half and at 0.9 of full scale. The
 plans switch once from 100 MHz to 200 MHz, once from 100 MHz to 0, and five
 times (100, 200, 0, -200, 50 and -100 MHz, every 80,000 samples). The table
@@ -225,15 +225,15 @@ gives the largest magnitudes over both paths.
 
 Every state stays bounded and returns to its steady range after each switch.
 The five-switch run at 0.9 of full scale comes closest: there the
-fourth-order stage reaches its 16-bit wrap limit once, ``u + X1H`` and ``vq``
-go beyond 16 and 12 bits, and the overload rule clears the state once, after
-the switch from 200 MHz to 0. The excursion is short (69 of the 10^6 steps
+fourth-order state comes within 1% of its 16-bit wrap limit, ``u + X1H`` and
+``vq`` go beyond 16 and 12 bits, and the overload rule clears the state once.
+The excursion is short (49 of the 10^6 steps
 have ``abs(X1H)`` of 16,384 or more).
 
 Quarter-rate image
 ~~~~~~~~~~~~~~~~~~
 
-The whole channel (31 taps) runs with a constant input at half scale and a
+The whole channel (23 taps) runs with a constant input at half scale and a
 plan whose offset falls on an FFT bin. We take the spectrum of the serial
 pulse stream at 4.5 GS/s over 262,144 steps and compare the tone at
 ``1.125 GHz + offset`` with its mirror at ``1.125 GHz - offset``. The

@@ -6,7 +6,7 @@ import numpy as np
 import dtx_model as dm
 import spectrum as sp
 
-TAPS = 31
+TAPS = 23
 STEPS = 1 << 18
 SETTLE = 4096
 AMPLITUDE = 0.5

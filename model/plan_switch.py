@@ -7,7 +7,7 @@ import dtx_model as dm
 import spectrum as sp
 
 SAMPLES = 500000
-TAPS = 31
+TAPS = 23
 TONE = 1e6
 AMPLITUDES = [0.5, 0.9]
 

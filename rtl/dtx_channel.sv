@@ -1,7 +1,7 @@
 // One transmit channel, from the ring node and the sources to the pulse outputs
 
 module dtx_channel #(
-  parameter int INTERP_TAPS = 31,
+  parameter int INTERP_TAPS = 23,
   parameter logic [3:0] NODE = 4'd0
 ) (
   input  logic        clk_bb,

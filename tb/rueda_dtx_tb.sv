@@ -7,7 +7,7 @@ module rueda_dtx_tb;
   import dtx_model_pkg::*;
 
   // Channel constants
-  localparam int INTERP_TAPS = 31;
+  localparam int INTERP_TAPS = 23;
   localparam int HALFBAND_K = (INTERP_TAPS + 1) / 4;
   localparam int ALIGN_DELAY = 5;
   localparam int SOURCE_DFE = 0;
