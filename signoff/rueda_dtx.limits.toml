@@ -68,3 +68,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_samples_per_kcycle"   # sustained workload, per channel
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"               # outline, 1.6:1, from 52% starting utilization at RTL freeze
+min = 34500
+max = 35600
