@@ -585,9 +585,11 @@ Size
 ----
 
 The first full synthesis at SS with 31 interpolator taps gave 72,012 cells
-and 11,054 registers (about 10,400 um2 of standard cells), against the 50,000
-cells that the requirements estimate. The modulators and the interpolator
-set the size, and none of it can be given up without cutting function:
+and 11,054 registers, against the 50,000 cells that the requirements
+estimate. The modulators and the interpolator set the size, and none of it
+can be given up without cutting function. The table gives the units of one
+channel (36,032 cells and 5,425 flops) in the synthesis at 23 taps, the
+length that the block is built with:
 
 .. list-table::
    :header-rows: 1
@@ -596,48 +598,106 @@ set the size, and none of it can be given up without cutting function:
      - Cells
      - Flops
    * - Fourth-order modulator, I and Q
-     - 2 x 7,800
-     - 2 x 963
-   * - Half-band interpolator, 31 taps
-     - 6,200
-     - 1,208
+     - 8,521 and 8,421
+     - 2 x 1,092
+   * - Half-band interpolator, 23 taps
+     - 4,981
+     - 938
    * - I/Q alignment
-     - 3,000
+     - 3,056
      - 541
    * - Complex mixer and gain
-     - 2,850
+     - 2,874
      - 231
    * - Second-order modulator, I and Q
-     - 2 x 1,650
+     - 1,929 and 1,823
      - 2 x 192
    * - Ring node and band plan
-     - 1,750
-     - 414
-   * - Everything else
-     - 2,200
-     - 927
+     - 1,506
+     - 343
+   * - Sources, NCO, FIFO, controls and output
+     - 2,921
+     - 804
 
 Each fourth-order modulator holds seven signed-digit products, because the
 coefficients may change at any step and every product of a state by ``A`` or
-``A2`` is formed from the coefficient's digits. Nineteen taps would save about
-2,000 cells a channel at the cost of 21 dB of image rejection, and the block
-would still be near 68,000 cells, so the planned size is corrected to the
-measured one, as the requirements allow. ``INTERP_TAPS`` stays at 31, which
-also gives the clk_dsm domain the flop count that balances the scan chains
-(below).
+``A2`` is formed from the coefficient's digits.
+
+The interpolator length is the one free parameter. Trial syntheses of the
+frozen RTL at the four shortest accepted lengths gave the counts below (scan
+flops by domain, without the controllers' own), with the best split of the 16
+scan chains over the domains, as the scan stitching searches for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Cells
+     - clk_dsm
+     - clk_bb
+     - clk_ring
+     - Chains (dsm, bb, ring)
+     - Lengths
+     - Spread
+   * - 19
+     - 71,314
+     - 7,086
+     - 2,864
+     - 698
+     - 11, 4, 1
+     - 644 to 716
+     - 11.2%
+   * - 23
+     - 72,343
+     - 7,312
+     - 2,864
+     - 698
+     - 11, 4, 1
+     - 664 to 716
+     - 7.8%
+   * - 27
+     - 73,470
+     - 7,626
+     - 2,864
+     - 698
+     - 11, 4, 1
+     - 693 to 716
+     - 3.3%
+   * - 31
+     - 76,219
+     - 7,852
+     - 2,864
+     - 698
+     - 11, 4, 1
+     - 698 to 716
+     - 2.6%
+
+The clk_bb domain fixes the longest chain at 716 flops for any length,
+because its 2,864 flops make four chains and five would be far shorter than
+the others. At 19 taps the clk_dsm chains fall to 644 flops, 11.2% short of
+the longest, and the scan target of 10% is missed by every split. 23 taps is
+the shortest length that meets it, so ``INTERP_TAPS`` is 23, the accepted
+length nearest the size estimate. Its stop band of -52.9 dB (table of the
+section on the half-band interpolator) is 15.6 dB less than that of 31 taps,
+and the model results give the image and noise at this length. The block
+then stays near 72,000 cells, about 45% over the estimate, so the planned
+size is corrected to the measured one, as the requirements allow for
+estimates.
 
 Floorplan
 ---------
 
-The core is sized from the first synthesized netlist for 52% utilization of
-standard cells and macros (10,360 um2 of cells and 7,246.8 um2 of macros),
-with an aspect of 1.6:1 and the long sides north and south. This gives a core
-of 231.552 x 144.720 um and a die of 235.872 x 149.040 um. The height is a
-multiple of 2.16 um, which holds whole rows of 0.27 um and puts the macros' M4
-pins on M4 tracks. The width is a multiple of 1.728 um, which holds whole
-sites and whole groups of three M7 tracks. A margin of 2.16 um between core
-and die keeps rails and lower straps off the die edge, so the M9 straps are
-the only supply pins.
+The die is 1.6:1 with the long sides north and south, and the core is sized
+from the synthesized netlist at 23 taps for 52% utilization of standard cells
+and macros (10,044 um2 of cells and 7,246.8 um2 of macros). The core height is
+a multiple of 2.16 um, which holds whole rows of 0.27 um and puts the macros'
+M4 pins on M4 tracks. Every width is a multiple of 1.728 um, which holds whole
+sites and whole groups of three M7 tracks. A die of 238.464 x 149.040 um
+(35,541 um2) is exactly 1.6:1 on both grids. Its core is 229.824 x 144.720 um
+(51.99%), centred, with margins of 2.16 um north and south and 4.32 um east
+and west. The margins keep rails and lower straps off the die edge, so the M9
+straps are the only supply pins. The next smaller die on the grids, 235.008 x
+146.880 um, would need 52.6% in its core.
 
 The data flows west to east. The west 55% of the core is clk_bb and the east
 45% is clk_dsm. Channel A's six table macros stand in a band along the north

@@ -32,10 +32,22 @@ puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, u
           $cell_area $macro_area $width $height \
           [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
+# Die and core margins
+# Without a fixed die the core gets the smallest margin all round.
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
+if {[llength $die_size] == 2} {
+    lassign $die_size die_width die_height
+}
+set margin_x [expr {($die_width - $width) / 2}]
+set margin_y [expr {($die_height - $height) / 2}]
+if {$margin_x < $core_margin - 1e-6 || $margin_y < $core_margin - 1e-6} {
+    error "core $width x $height um does not fit in die $die_width x $die_height um with $core_margin um margins"
+}
+puts [format "Floorplan: die %.3f x %.3f um, aspect %.3f, margins %.3f um east and west, %.3f um north and south" \
+          $die_width $die_height [expr {$die_width / $die_height}] $margin_x $margin_y]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -site $site \
-    -core_area [list $core_margin $core_margin [expr {$width + $core_margin}] [expr {$height + $core_margin}]]
+    -core_area [list $margin_x $margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macro bands
@@ -67,13 +79,13 @@ set band {
 }
 set band_depth 0.0
 foreach {channel edge} {u_chan_a north u_chan_b south} {
-    set x $core_margin
+    set x $margin_x
     foreach {path master orient} $band {
         set inst [find_macro $master $channel/$path]
         set macro_width [dbu_to_um [[$inst getMaster] getWidth]]
         set macro_height [dbu_to_um [[$inst getMaster] getHeight]]
         set band_depth [expr {max($band_depth, $macro_height)}]
-        set y [expr {$edge eq "north" ? $core_margin + $height - $macro_height : $core_margin}]
+        set y [expr {$edge eq "north" ? $margin_y + $height - $macro_height : $margin_y}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
 
@@ -89,10 +101,10 @@ foreach {channel edge} {u_chan_a north u_chan_b south} {
             set left [expr {$channel_x - $macro_halo}]
             set right [expr {$x + $macro_halo}]
             if {$edge eq "north"} {
-                set top [expr {$core_margin + $height - $mouth_y}]
+                set top [expr {$margin_y + $height - $mouth_y}]
                 set region [list $left [expr {$top - $mouth_depth}] $right $top]
             } else {
-                set bottom [expr {$core_margin + $mouth_y}]
+                set bottom [expr {$margin_y + $mouth_y}]
                 set region [list $left $bottom $right [expr {$bottom + $mouth_depth}]]
             }
             create_blockage -region $region -soft
@@ -109,7 +121,7 @@ foreach {channel edge} {u_chan_a north u_chan_b south} {
 # FIFO register files
 # Each sits on the boundary between the clk_bb and clk_dsm regions, centred in
 # its channel's half of the middle band, pins facing the write side.
-set boundary_x [expr {$core_margin + $width * $baseband_share}]
+set boundary_x [expr {$margin_x + $width * $baseband_share}]
 foreach {channel edge} {u_chan_a north u_chan_b south} {
     set inst [find_macro fakeregfile_32x46 $channel/u_fifo/u_fifo_ram]
     set macro_width [dbu_to_um [[$inst getMaster] getWidth]]
@@ -118,7 +130,7 @@ foreach {channel edge} {u_chan_a north u_chan_b south} {
     if {$edge eq "south"} {
         set centre [expr {$height - $centre}]
     }
-    set y [expr {round(($core_margin + $centre - $macro_height / 2) / 0.048) * 0.048}]
+    set y [expr {round(($margin_y + $centre - $macro_height / 2) / 0.048) * 0.048}]
     set x [expr {round(($boundary_x - $macro_width / 2) / 0.048) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
@@ -131,8 +143,8 @@ foreach {channel edge} {u_chan_a north u_chan_b south} {
 # outputs. Only the named cells join the region, and the controllers' other
 # gates follow them.
 foreach {controller edge} {u_occ_bb west u_occ_dsm east} {
-    set left [expr {$edge eq "west" ? $core_margin : $core_margin + $width - $controller_width}]
-    set bottom [expr {$core_margin + $height / 2 - $controller_height / 2}]
+    set left [expr {$edge eq "west" ? $margin_x : $margin_x + $width - $controller_width}]
+    set bottom [expr {$margin_y + $height / 2 - $controller_height / 2}]
     set region [odb::dbRegion_create [block] $controller]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [um $left] [um $bottom] [um [expr {$left + $controller_width}]] \

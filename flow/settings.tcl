@@ -38,16 +38,20 @@ set timing_corners {SS}
 set hold_corners {SS FF}
 
 # Floorplan
-# The core is sized for this share of standard cells plus macros, with the
-# height a multiple of 2.16 um (rows of 0.27 and M4 tracks of 0.048, so macro
-# pins land on tracks) and the width a multiple of 1.728 um (sites of 0.054 and
-# three M7 tracks of 0.064). core_size fixes the outline that the first
-# synthesis gave (10,360 um2 of cells and 7,247 um2 of macros), so that later
-# netlists keep the floorplan. The core margin keeps the grid's lower layers off
-# the die edge, where they would become supply pins, and is 2.16 um for the
-# same alignment.
+# The die is 1.6:1 with its long sides north and south, and the core inside
+# it is sized for this share of standard cells plus macros at synthesis. The
+# core height is a multiple of 2.16 um (rows of 0.27 and M4 tracks of 0.048,
+# so macro pins land on tracks) and every width a multiple of 1.728 um (sites
+# of 0.054 and three M7 tracks of 0.064). core_size and die_size fix the
+# outline that the 23-tap synthesis gave (10,044 um2 of cells and 7,247 um2 of
+# macros, 52.0%), so that later netlists keep the floorplan. The core is
+# centred in the die. The north and south margins are the smallest, 2.16 um,
+# which keeps the grid's lower layers off the die edge, where they would
+# become supply pins; the east and west margins of 4.32 um make up the die's
+# aspect.
 set core_utilization 0.52
-set core_size {231.552 144.720}
+set core_size {229.824 144.720}
+set die_size {238.464 149.040}
 set aspect_ratio 1.6
 set height_step 2.160
 set width_step 1.728

@@ -10,7 +10,7 @@ import sys
 
 SETTINGS = [
     "platform_dir", "tech_lef", "flavours", "macro_masters", "core_utilization",
-    "aspect_ratio", "core_margin", "baseband_share", "macro_channel", "macro_halo",
+    "aspect_ratio", "core_margin", "core_size", "die_size", "baseband_share", "macro_channel", "macro_halo",
     "min_row_width", "pin_layer_horizontal", "pin_layer_vertical", "m7_reserve_every",
     "m7_width", "signal_layers", "clock_layers", "top_signal_layer", "scan_chains",
     "scan_balance", "functional_clocks", "sync_first_stage",
@@ -204,13 +204,24 @@ def main():
             max(x + width for x, _, width in design["rows"]),
             max(y for _, y, _ in design["rows"]) + round(0.27 * unit)]
     margin = round(float(settings["core_margin"]) * unit)
-    check.expect("outline", core == [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin],
-                 f"core {[value / unit for value in core]} lies {margin / unit} um inside the die")
+    west, south = core[0] - die[0], core[1] - die[1]
+    east, north = die[2] - core[2], die[3] - core[3]
+    check.expect("outline", west == east and south == north and min(west, south) >= margin,
+                 f"core {[value / unit for value in core]} centred in the die, margins {west / unit} um "
+                 f"east and west, {south / unit} um north and south (at least {margin / unit} um)")
     width = (core[2] - core[0]) / unit
     height = (core[3] - core[1]) / unit
+    die_width = (die[2] - die[0]) / unit
+    die_height = (die[3] - die[1]) / unit
     aspect = float(settings["aspect_ratio"])
-    check.expect("outline", width > height and abs(width / height - aspect) <= 0.02 * aspect,
-                 f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f}, long sides north and south")
+    check.expect("outline", die_width > die_height and abs(die_width / die_height - aspect) <= 0.005 * aspect,
+                 f"die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f} "
+                 f"(within 0.5% of {aspect}), long sides north and south")
+    for name, size in (("core", (width, height)), ("die", (die_width, die_height))):
+        wanted = [float(value) for value in settings[f"{name}_size"].split()]
+        check.expect("outline", len(wanted) == 2 and all(abs(a - b) < 0.001 for a, b in zip(size, wanted)),
+                     f"{name} {size[0]:.3f} x {size[1]:.3f} um, {' x '.join(f'{value:.3f}' for value in wanted)} "
+                     f"in the settings")
 
     # Utilization
     area = 0.0

@@ -9,6 +9,9 @@ Faults:
                   from the controller output, ahead of the tree, so the
                   clk_dsm skew is about a tree's latency (the layout must be
                   one with clock trees and no routing)
+  narrow-die      the east edge of the die moves 2.592 um west, which leaves
+                  a die of 1.583:1 off centre round its core
+                  (scripts/check_layout.py must fail on it)
 """
 
 import re
@@ -39,7 +42,17 @@ def early_register(text):
     return "\n".join(lines)
 
 
-FAULTS = {"all-slvt": all_slvt, "early-register": early_register}
+def narrow_die(text):
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not match:
+        raise SystemExit("no DIEAREA with two points")
+    x1, y1, x2, y2 = (int(value) for value in match.groups())
+    x2 -= round(2.592 * units)
+    return text[:match.start()] + f"DIEAREA ( {x1} {y1} ) ( {x2} {y2} ) ;" + text[match.end():]
+
+
+FAULTS = {"all-slvt": all_slvt, "early-register": early_register, "narrow-die": narrow_die}
 
 
 def main():
