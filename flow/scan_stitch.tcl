@@ -195,13 +195,18 @@ foreach name $names chain_count $split {
         set halves [strips $strip 2]
         set order [concat [serpentine [lindex $halves 0] 1] [serpentine [lindex $halves 1] 0]]
 
-        # A chain must not end on a synchronizer's first stage, so such a flop
-        # moves back along the chain until a plain flop closes it.
-        set last [expr {[llength $order] - 1}]
-        while {$last > 0 && [regexp $sync_first_stage [[lindex $order end] getName]]} {
-            set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
-            incr last -1
+        # A chain must not end on a synchronizer's first stage, so the last
+        # plain flop of the strip moves to the end. Swapping the end with its
+        # neighbour alone left a first stage at the end where two of them met
+        # there.
+        set plain [expr {[llength $order] - 1}]
+        while {$plain >= 0 && [regexp $sync_first_stage [[lindex $order $plain] getName]]} {
+            incr plain -1
         }
+        if {$plain < 0} {
+            error "a strip of $name holds only synchronizer first stages"
+        }
+        set order [concat [lreplace $order $plain $plain] [list [lindex $order $plain]]]
         set first_box [[lindex $order 0] getBBox]
         lappend chains [list [$first_box xMin] $name $order]
     }
