@@ -16,7 +16,6 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 PYTHON ?= python3
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_VIEW_CMD ?= openroad -no_splash -exit
 SIGNOFF ?= signoff
 
 export PNR_DIR PNR_SDC
@@ -105,12 +104,14 @@ check-layout: $(PNR_DIR)/$(CHECK_STAGE).odb scripts/check_layout.py
 	$(CHECK_LAYOUT) $(PNR_DIR)/$(CHECK_STAGE).def
 
 # Picture for the README
-# At 0.5 um a pixel the routed block makes a PNG of about 250 kB.
+# Drawn by KLayout from the stage's DEF. The clock trees are traced from the
+# clock nets, so the stage must be 7_cts or a later one.
 IMAGE_STAGE ?= final
-IMAGE_RESOLUTION ?= 0.5
-layout-image: $(PNR_DIR)/$(IMAGE_STAGE).odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen PNR_IMAGE_STAGE=$(IMAGE_STAGE) PNR_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
-	  $(LAYOUT_VIEW_CMD) flow/image.tcl
+IMAGE_WIDTH ?= 1200
+IMAGE_FILE ?= $(PNR_DIR)/$(IMAGE_STAGE).png
+layout-image: $(PNR_DIR)/$(IMAGE_STAGE).odb flow/image.py flow/settings.tcl
+	$(PYTHON_KLAYOUT) flow/image.py --settings flow/settings.tcl --width $(IMAGE_WIDTH) \
+	  $(PNR_DIR)/$(IMAGE_STAGE).def $(IMAGE_FILE)
 
 # Sign-off's early checks on the placed database
 EARLY_STAGE ?= 5_scan_stitch
