@@ -108,3 +108,39 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 81,788, 58.5%
+   * - :doc:`r06-taps-and-outline`
+     - 25b0e9d (23 taps)
+     - synthesis
+     - estimate -187 (clk_bb, before repair)
+     - 
+     - 
+     - 
+     - 
+     - 72,343
+   * - :doc:`r06-taps-and-outline`
+     - a6e46f0 (1.6:1 die)
+     - placement
+     - -16.9 / -20.5
+     - -96.9 / -49.4
+     - 
+     - 
+     - 
+     - 74,972, 56.0%
+   * - :doc:`r06-taps-and-outline`
+     - a6e46f0 (1.6:1 die)
+     - detailed route
+     - +13.2 / +129.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 78,039, 57.1%
+   * - :doc:`r06-taps-and-outline`
+     - a6e46f0 (1.6:1 die)
+     - sign-off, layout groups
+     - +19.6 (worst of all clocks)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 78,039, 57.1%
