@@ -92,7 +92,8 @@
       "+test=resets",
       "+test=ring",
       "+test=fifo",
-      "+test=tables"
+      "+test=tables",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,12 +75,12 @@ Ports
      - in
      - north
      - 
-     - 100 MHz test clock
+     - 100 MHz test clock; in capture each pulse is a request
    * - ``test_mode``
      - in
      - north
      - static
-     - 1 in shift and capture
+     - 1 in shift and capture; changes only while ``scan_en``, ``scan_clk`` and ``clk_ring`` are low
    * - ``scan_en``
      - in
      - north
@@ -298,3 +298,9 @@ Reset of one domain alone
 
 Tables keep their contents through every reset. The model's state after any
 reset is that of a disabled channel.
+
+In capture mode each reset is taken at the capture pulses of its domain, so
+``rst_dsm_n`` held low from before a request clears the pulse outputs at the
+first clk_dsm pulse of the request after it. A scan test ends with all three
+resets together and a new load of the tables, because shifting may change
+any flop and any table word. The block then reads as after power-on.

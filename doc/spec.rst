@@ -510,6 +510,16 @@ port accepts a transfer while the logic behind it is in reset: the DFE inputs
 are ignored while a channel does not run, the pulse outputs read 0000, and a
 ring node discards ``ring_in`` after its reset until it has seen one idle cycle.
 
+In capture mode a domain sees its clock only at the capture pulses, two per
+request in clk_bb and clk_dsm and one in the ring domain, and a reset is taken
+at those pulses. A reset held low over a whole request (two requests for
+``rst_ring_n``) therefore meets the two-cycle rule, and the steps above run
+over the requests that follow. For example, with ``rst_dsm_n`` low from before
+request ``r`` the pulse outputs read 0000 from the first clk_dsm pulse of
+request ``r + 1``, and a few requests later BUSY has cleared and ENABLE reads
+0 in both channels. Such a reset does not replace the resets that end a scan
+test, which are described in the next section.
+
 Modes and clock controllers
 ---------------------------
 
@@ -552,17 +562,54 @@ functional clocks and are not scan flops. The ring flops take scan_clk through
 a static clock mux whenever ``test_mode`` is 1, so they capture on the request
 pulse itself, before either pair.
 
+Each request gives the clk_bb domain exactly two cycles and then the clk_dsm
+domain exactly two, each pair at the functional period, and the ring domain
+one cycle. Both pairs have ended 20 ns after the rising edge of the request.
+The pulse outputs change only at the clk_dsm pulses, so a running channel's
+output advances by exactly two steps per request and holds in between. Note
+that a request writes two words into a running channel's FIFO and reads one.
+The level therefore rises by one word per request, and a long capture sequence
+makes the write side overflow and stop, after which the read side empties the
+FIFO and stops on an underflow, with both sticky bits set as in func mode.
+
 scan_en must change only while scan_clk is low, must fall at least one scan_clk
 period before a capture request and must rise only after both pulse pairs have
-ended. With these rules every scan chain, fast or ring, shifts on every
-scan_clk pulse, and no runt pulse reaches a tree when the mode changes.
+ended. A new request must also wait until both pairs of the previous one have
+ended, so requests are at least 20 ns apart. With these rules every scan
+chain, fast or ring, shifts on every scan_clk pulse, and no runt pulse reaches
+a tree when the mode changes.
+
+test_mode changes only while scan_en, scan_clk and clk_ring are all low,
+because the ring's clock mux has no glitch guard. scan_clk is held low from
+one scan_clk period before the rise, so that no pulse near it is taken as a
+request. The functional clocks stop within one cycle of the rise, and the
+first request may follow one scan_clk period later. test_mode falls no earlier
+than 20 ns after the last request.
+
+A scan test leaves every flop with whatever the last shift or capture put into
+it. The table macros are clocked in shift as well, with enables from flops
+that are being shifted, so the tables may have changed too. After test mode
+all three resets are applied together, each for at least two cycles of its
+own clock, and the tables are loaded again. The block then starts as after
+power-on, with both channels disabled, every register at its reset value and
+the pulse outputs at 0000. This holds for a capture sequence without shifts
+as well, because it leaves each running channel's FIFO one word fuller per
+request.
 
 Scan
 ----
 
 Every flop except the controllers' own is a scan flop. There are 16 chains,
 each within one domain, with lengths within 10% of each other. No chain ends
-on a synchronizer's first stage. Clock gates take scan_en on their test enable.
+on a synchronizer's first stage. The only clock gates are the controllers'
+own, and their test enable is tied low, because with scan_en on it a gate
+would stand open at the fall of scan_en and could pass a high phase of the
+functional clock as a runt.
+
+The RTL has no scan multiplexers, so in RTL simulation a shift pulse would be
+one functional cycle of every domain. The testbench therefore makes capture
+requests only, never a shift pulse, and the chains are tested on the stitched
+netlist.
 
 RTL freeze
 ==========

@@ -59,6 +59,7 @@ module rueda_dtx_tb;
   localparam int BB_HALF_PS = 889;
   localparam int BB_OFFSET_PS = 300;
   localparam int RING_HALF_PS = 5000;
+  localparam int SCAN_HALF_PS = 5000;
 
   // Scoreboard settings
   localparam int START_COMPARE_STEPS = 256;
@@ -79,9 +80,11 @@ module rueda_dtx_tb;
   localparam int MON_STOP = 4;
   localparam int MON_RESET = 5;
   localparam int MON_DSM_RESET = 6;
+  localparam int MON_CAPTURE = 7;
   localparam int NIBBLE_UNKNOWN = 16;
   localparam int MARK_STOP = -1;
   localparam int MARK_RESET = -2;
+  localparam int MARK_CAPTURE = -3;
 
   // Reset domains
   localparam int DOMAIN_BB = 0;
@@ -94,6 +97,19 @@ module rueda_dtx_tb;
   localparam int DFE_SMALL = 2;
   localparam int DFE_NEAR_DC = 3;
   localparam int DFE_GAPS = 4;
+  localparam int DFE_HELD = 5;
+
+  // Capture mode. Both pulse pairs of a request end within CAPTURE_PAIRS_NS of its rising edge,
+  // and the bench makes the next request as soon as that allows.
+  localparam int CAPTURE_PAIRS_NS = 20;
+  localparam int CAPTURE_PAIR_SAMPLES = CAPTURE_PAIRS_NS * 1000 / (DSM_HIGH_PS + DSM_LOW_PS);
+  localparam int CAPTURE_SETTLE_NS = 20;
+  localparam int CAPTURE_MAX_REQUESTS = 120;
+  localparam int CAPTURE_MAX_EXTRA = 2;
+  localparam int CAPTURE_TAKEN_SPAN = 2;
+  localparam int CAPTURE_MIN_HELD = 8;
+  localparam int CAPTURE_STATUS_POLLS = 12;
+  localparam int CAPTURE_MUST_END = -1;
 
   // Ports
   logic clk_bb;
@@ -150,13 +166,17 @@ module rueda_dtx_tb;
   logic rst_bb_n_request = 1'b0;
   logic rst_dsm_n_request = 1'b0;
   logic rst_ring_n_request = 1'b0;
+  logic test_mode_request = 1'b0;
+  logic scan_en_request = 1'b0;
+  logic scan_clk_request = 1'b0;
+  bit scan_clk_by_hand = 1'b0;
   event pins_requested;
 
   initial begin
-    test_mode = 1'b0;
-    scan_en = 1'b0;
     scan_in = '0;
     forever begin
+      test_mode = test_mode_request;
+      scan_en = scan_en_request;
       ring_in = ring_in_request;
       ring_in_valid = ring_in_valid_request;
       rst_bb_n = rst_bb_n_request;
@@ -183,6 +203,7 @@ module rueda_dtx_tb;
   // DFE sources
   int dfe_mode [2] = '{DFE_IDLE, DFE_IDLE};
   logic [32:0] dfe_history [2][$];
+  logic [31:0] dfe_held [2];
 
   // Ring driver and monitor
   logic [7:0] ring_expected_bytes [$];
@@ -214,6 +235,7 @@ module rueda_dtx_tb;
   bit segment_open [2] = '{1'b0, 1'b0};
   int observed [2][$];
   int observed_base [2] = '{0, 0};
+  int last_code [2] = '{0, 0};
 
   bit segment_pending [2] = '{1'b0, 1'b0};
   bit segment_busy [2] = '{1'b0, 1'b0};
@@ -245,6 +267,21 @@ module rueda_dtx_tb;
   logic [7:0] ctrl_value [2] = '{8'h00, 8'h00};
   logic [7:0] plan_index_value [2] = '{8'h00, 8'h00};
   int settings_transfers [2] = '{0, 0};
+
+  // Capture sessions: the scoreboard's model at the entry, the pulse words seen at every clk_dsm
+  // falling edge, where each request began among them, and the DFE word held for each request
+  dtx_channel_model handover_model [2];
+  int handover_sample [2] = '{0, 0};
+  int capture_last_func [2] = '{0, 0};
+  int capture_trace [2][$];
+  int capture_marks [2][$];
+  logic [31:0] capture_held [2][$];
+  int capture_cycle = 0;
+
+  // Ring bytes in test mode, {valid, data}: waiting, driven with each request, seen after it
+  logic [8:0] capture_ring_queue [$];
+  logic [8:0] capture_ring_driven [$];
+  logic [8:0] capture_ring_seen [$];
 
   // Reset of one domain in mid-traffic, with a status read and a table write right after it
   int reset_row = 16;
@@ -328,8 +365,8 @@ module rueda_dtx_tb;
     function logic [65:0] next_dfe();
       logic [32:0] sample_a;
       logic [32:0] sample_b;
-      sample_a = dfe_stimulus(dfe_mode[0]);
-      sample_b = dfe_stimulus(dfe_mode[1]);
+      sample_a = dfe_mode[0] == DFE_HELD ? {1'b1, dfe_held[0]} : dfe_stimulus(dfe_mode[0]);
+      sample_b = dfe_mode[1] == DFE_HELD ? {1'b1, dfe_held[1]} : dfe_stimulus(dfe_mode[1]);
       dfe_history[0].push_back(sample_a);
       dfe_history[1].push_back(sample_b);
       return {sample_b, sample_a};
@@ -623,6 +660,7 @@ module rueda_dtx_tb;
     function void monitor_step(int ch, logic [3:0] value);
       int code;
       code = $isunknown(value) ? NIBBLE_UNKNOWN : int'(value);
+      last_code[ch] = code;
       case (monitor_state[ch])
         MON_IDLE: begin
           if (code != 0 && !idle_reported[ch])
@@ -675,6 +713,9 @@ module rueda_dtx_tb;
           monitor_timer[ch]++;
           if (monitor_timer[ch] >= DSM_RESET_LATENCY && code != 0)
             fail($sformatf("pulse_%s = %b during rst_dsm_n", channel_name(ch), value));
+        end
+        MON_CAPTURE: begin
+          capture_trace[ch].push_back(code);
         end
         default: ;
       endcase
@@ -1004,8 +1045,11 @@ module rueda_dtx_tb;
           end
         end
         get_observed(ch, step, value);
-        if (is_marker(value))
+        if (is_marker(value)) begin
+          handover_model[ch] = model;
+          handover_sample[ch] = next_sample;
           break;
+        end
         expected = model.pop_step();
         live_overloads[ch] = model.overload_events;
         if (value != int'(expected)) begin
@@ -1911,6 +1955,468 @@ module rueda_dtx_tb;
       expect_status(0, 8'b0010_0000, 8'b0010_0000, "after an accepted read");
     endtask
 
+    // Capture mode
+    function void drive_mode(logic mode, logic enable);
+      test_mode_request = mode;
+      scan_en_request = enable;
+      ->pins_requested;
+    endfunction
+
+    function void drive_scan_clk(logic level);
+      scan_clk_request = level;
+      ->pins_requested;
+    endfunction
+
+    // The free-running scan_clk ends its period low and then waits for pulses by hand
+    task hold_scan_clk();
+      scan_clk_request = 1'b0;
+      scan_clk_by_hand = 1'b1;
+      #(CAPTURE_PAIRS_NS * 1ns);
+    endtask
+
+    task free_scan_clk();
+      scan_clk_by_hand = 1'b0;
+      ->pins_requested;
+    endtask
+
+    // The running channels hand their models over at the marker, so that every pulse word seen in
+    // test mode is judged against the steps that follow. test_mode changes while clk_ring is low,
+    // because the ring clock mux has no glitch guard.
+    task enter_capture();
+      hold_scan_clk();
+      @(negedge clk_ring);
+      for (int ch = 0; ch < 2; ch++) begin
+        handover_model[ch] = null;
+        capture_last_func[ch] = last_code[ch];
+        end_segment_stream(ch, MARK_CAPTURE);
+        monitor_state[ch] = MON_CAPTURE;
+        capture_trace[ch].delete();
+        capture_marks[ch].delete();
+        capture_held[ch].delete();
+      end
+      capture_cycle = bb_cycle();
+      capture_ring_queue.delete();
+      capture_ring_driven.delete();
+      capture_ring_seen.delete();
+      ring_monitor_on = 1'b0;
+      drive_mode(1'b1, 1'b0);
+
+      // A spell of shift with scan_clk quiet, so that no clock may reach the fast domains
+      #(CAPTURE_SETTLE_NS * 1ns);
+      drive_mode(1'b1, 1'b1);
+      #(CAPTURE_SETTLE_NS * 1ns);
+      drive_mode(1'b1, 1'b0);
+      #(2 * SCAN_HALF_PS * 1ps);
+    endtask
+
+    task leave_capture();
+      @(negedge clk_ring);
+      for (int ch = 0; ch < 2; ch++)
+        monitor_state[ch] = MON_OFF;
+      drive_mode(1'b0, 1'b0);
+      #(CAPTURE_SETTLE_NS * 1ns);
+      free_scan_clk();
+    endtask
+
+    // One request with a new DFE word on each channel and the next ring byte, both set 1 ns or
+    // more before the pulse, which comes at a random phase of clk_bb. The clk_bb pair comes at
+    // least two clk_bb cycles after the pulse, when the new DFE word is on the pins.
+    task capture_request();
+      logic [8:0] ring_byte;
+      int phase_ps;
+      for (int ch = 0; ch < 2; ch++) begin
+        dfe_held[ch] = {random_in(28672), random_in(28672)};
+        dfe_mode[ch] = DFE_HELD;
+        capture_held[ch].push_back(dfe_held[ch]);
+      end
+      ring_byte = capture_ring_queue.size() > 0 ? capture_ring_queue.pop_front() : 9'h000;
+      capture_ring_driven.push_back(ring_byte);
+      drive_ring(ring_byte[7:0], ring_byte[8]);
+      phase_ps = 1000 + int'(next_random() % 32'(2 * BB_HALF_PS));
+      #(phase_ps * 1ps);
+      for (int ch = 0; ch < 2; ch++)
+        capture_marks[ch].push_back(capture_trace[ch].size());
+      drive_scan_clk(1'b1);
+      #(SCAN_HALF_PS * 1ps);
+      drive_scan_clk(1'b0);
+      #(CAPTURE_PAIRS_NS * 1ns - SCAN_HALF_PS * 1ps);
+      capture_ring_seen.push_back({ring_out_valid, ring_out});
+    endtask
+
+    function bit capture_window_quiet(int ch);
+      int first;
+      first = capture_marks[ch].size() > 0 ? capture_marks[ch][capture_marks[ch].size() - 1] : 0;
+      for (int k = first; k < capture_trace[ch].size(); k++)
+        if (capture_trace[ch][k] != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // A register read in test mode. Each byte goes with one request, and node B passes it on
+    // after the next one, so the reply must start exactly one request after the header went in.
+    task capture_read(int node, logic [7:0] address, int count, output logic [7:0] values [$]);
+      logic [7:0] packet [$];
+      logic [8:0] got;
+      int first;
+      packet.push_back(ring_header(node, 1'b1, count));
+      packet.push_back(address);
+      repeat (count)
+        packet.push_back(8'hA5);
+      first = capture_ring_driven.size() + capture_ring_queue.size();
+      foreach (packet[k])
+        capture_ring_queue.push_back({1'b1, packet[k]});
+      capture_ring_queue.push_back(9'h000);
+      while (capture_ring_seen.size() < first + packet.size() + 2)
+        capture_request();
+      values.delete();
+      check(capture_ring_seen[first][8] === 1'b0,
+            $sformatf("ring_out_valid is %b after the request that carried the header of a read of node %0d address %h",
+                      capture_ring_seen[first][8], node, address));
+      for (int k = 0; k <= packet.size(); k++) begin
+        got = capture_ring_seen[first + k + 1];
+        if (k == packet.size()) begin
+          check(got[8] === 1'b0, $sformatf("ring_out_valid stays high after a read of node %0d address %h in test mode", node, address));
+        end else if (k < 2) begin
+          check(got === {1'b1, packet[k]},
+                $sformatf("ring byte %0d of a read of node %0d address %h in test mode: %b %h, expected 1 %h", k, node, address, got[8], got[7:0], packet[k]));
+        end else begin
+          check(got[8] === 1'b1, $sformatf("ring byte %0d of a read of node %0d address %h in test mode is not valid", k, node, address));
+          values.push_back(got[7:0]);
+        end
+      end
+    endtask
+
+    task capture_expect_status(int ch, logic [7:0] mask, logic [7:0] value, string context_text);
+      logic [7:0] values [$];
+      for (int poll = 0; poll < CAPTURE_STATUS_POLLS; poll++) begin
+        capture_read(ch, REG_STATUS, 1, values);
+        if ((values[0] & mask) === value)
+          return;
+      end
+      fail($sformatf("channel %s %s: STATUS = %b after %0d reads, expected %b under mask %b",
+                     channel_name(ch), context_text, values[0], CAPTURE_STATUS_POLLS, value, mask));
+    endtask
+
+    // Sample n of the session is the n-th sample taken since the start: DFE history up to the
+    // last one taken in func mode, then each request's held word twice
+    task capture_feed(int ch, dtx_channel_model model, int taken, inout int pushed, inout bit short_of_words);
+      logic [15:0] i;
+      logic [15:0] q;
+      bit gap;
+      int request;
+      if (pushed < taken) begin
+        get_sample(ch, start_cycle[ch], pushed, i, q, gap);
+      end else begin
+        request = (pushed - taken) / 2;
+        gap = 1'b0;
+        if (request < capture_held[ch].size()) begin
+          {i, q} = capture_held[ch][request];
+        end else begin
+          {i, q} = '0;
+          short_of_words = 1'b1;
+        end
+      end
+      model.push_sample(i, q, gap);
+      pushed++;
+    endtask
+
+    function string window_text(int window [$]);
+      string text;
+      int run;
+      text = "";
+      run = 0;
+      foreach (window[k]) begin
+        run++;
+        if (k + 1 == window.size() || window[k + 1] != window[k]) begin
+          text = {text, $sformatf(" %s", nibble_text(window[k]))};
+          if (run > 1)
+            text = {text, $sformatf("x%0d", run)};
+          run = 0;
+        end
+      end
+      return text;
+    endfunction
+
+    // The old word, then the first step for exactly one clk_dsm cycle, then the second, which must
+    // show within CAPTURE_PAIRS_NS of the request
+    function bit window_fits(int window [$], int previous, int first, int second);
+      bit fits;
+      for (int split = 1; split + 1 < window.size() && split < CAPTURE_PAIR_SAMPLES; split++) begin
+        fits = 1'b1;
+        foreach (window[k]) begin
+          if (window[k] != (k < split ? previous : k == split ? first : second)) begin
+            fits = 1'b0;
+            break;
+          end
+        end
+        if (fits)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Replays a session on a copy of the handed-over model, with `extra` steps made after
+    // test_mode rose and `taken` samples written before the clk_bb gate closed. The stream may end
+    // in 0000 from the first or the second pulse of a request, and stays 0000 after that.
+    task capture_fit(int ch, int extra, int taken, output int matched, output int end_request,
+                     output int end_pulse, output int held_words, output string message);
+      dtx_channel_model model;
+      int pushed;
+      int previous;
+      int first;
+      int last;
+      int window [$];
+      int expected_1;
+      int expected_2;
+      bit ended;
+      bit short_of_words;
+      model = handover_model[ch].copy();
+      pushed = handover_sample[ch];
+      matched = -1;
+      end_request = -1;
+      end_pulse = 0;
+      held_words = 0;
+      message = "";
+      short_of_words = 1'b0;
+      previous = capture_last_func[ch];
+
+      // Steps made after test_mode rose, before the clk_dsm gate closed
+      last = capture_marks[ch].size() > 0 ? capture_marks[ch][0] : capture_trace[ch].size();
+      if (extra > last) begin
+        message = "fewer samples before the first request than steps";
+        return;
+      end
+      for (int k = 0; k < last; k++) begin
+        if (k < extra) begin
+          while (model.steps_ready() <= model.steps_popped())
+            capture_feed(ch, model, taken, pushed, short_of_words);
+          previous = int'(model.pop_step());
+        end
+        if (capture_trace[ch][k] != previous) begin
+          message = $sformatf("pulse_%s is %s at clk_dsm cycle %0d after test_mode rose, expected %s",
+                              channel_name(ch), nibble_text(capture_trace[ch][k]), k, nibble_text(previous));
+          return;
+        end
+      end
+
+      matched = 0;
+      ended = 1'b0;
+      for (int request = 0; request < capture_marks[ch].size(); request++) begin
+        first = capture_marks[ch][request];
+        last = request + 1 < capture_marks[ch].size() ? capture_marks[ch][request + 1] : capture_trace[ch].size();
+        window.delete();
+        for (int k = first; k < last; k++)
+          window.push_back(capture_trace[ch][k]);
+        if (ended) begin
+          foreach (window[k]) begin
+            if (window[k] != 0) begin
+              message = $sformatf("request %0d: pulse_%s went%s after the stream had ended", request, channel_name(ch), window_text(window));
+              return;
+            end
+          end
+          matched++;
+          continue;
+        end
+        while (model.steps_ready() < model.steps_popped() + 2)
+          capture_feed(ch, model, taken, pushed, short_of_words);
+        expected_1 = int'(model.pop_step());
+        expected_2 = int'(model.pop_step());
+        if (short_of_words) begin
+          message = "the model ran out of held DFE words";
+          return;
+        end
+        if (window_fits(window, previous, expected_1, expected_2)) begin
+          previous = expected_2;
+        end else if (window_fits(window, previous, 0, 0)) begin
+          ended = 1'b1;
+          end_request = request;
+          end_pulse = 1;
+        end else if (window_fits(window, previous, expected_1, 0)) begin
+          ended = 1'b1;
+          end_request = request;
+          end_pulse = 2;
+        end else begin
+          message = $sformatf("request %0d: pulse_%s went%s, expected %s then %s for one clk_dsm cycle each after %s",
+                              request, channel_name(ch), window_text(window), nibble_text(expected_1),
+                              nibble_text(expected_2), nibble_text(previous));
+          return;
+        end
+        matched++;
+      end
+      held_words = (model.steps_popped() - 2) / 2 - taken + 1;
+      if (held_words < 0)
+        held_words = 0;
+    endtask
+
+    // Searches the steps made after test_mode rose and the samples taken before the gate closed.
+    // Exactly one step count must fit; the sample count must be unique whenever held words were
+    // compared. The stream must end at end_at, or at some request for CAPTURE_MUST_END.
+    task check_capture_session(int ch, int end_at, int min_held, string context_text);
+      int centre;
+      int fits;
+      int fit_extra;
+      int fit_taken;
+      int fit_end;
+      int fit_pulse;
+      int fit_held;
+      int extras;
+      int matched;
+      int end_request;
+      int end_pulse;
+      int held_words;
+      string message;
+      int best_matched;
+      string best_message;
+      if (handover_model[ch] == null || segment_busy[ch]) begin
+        fail($sformatf("channel %s %s: the scoreboard handed over no running channel", channel_name(ch), context_text));
+        return;
+      end
+      centre = capture_cycle - start_cycle[ch];
+      fits = 0;
+      extras = 0;
+      best_matched = -1;
+      best_message = "";
+      fit_extra = -1;
+      fit_taken = 0;
+      fit_end = -1;
+      fit_pulse = 0;
+      fit_held = 0;
+      for (int extra = 0; extra <= CAPTURE_MAX_EXTRA; extra++) begin
+        bit extra_fits;
+        extra_fits = 1'b0;
+        for (int taken = centre - CAPTURE_TAKEN_SPAN; taken <= centre + CAPTURE_TAKEN_SPAN; taken++) begin
+          if (taken < handover_sample[ch])
+            continue;
+          capture_fit(ch, extra, taken, matched, end_request, end_pulse, held_words, message);
+          if (message == "") begin
+            fits++;
+            extra_fits = 1'b1;
+            if (fits == 1) begin
+              fit_extra = extra;
+              fit_taken = taken;
+              fit_end = end_request;
+              fit_pulse = end_pulse;
+              fit_held = held_words;
+            end
+          end else if (matched > best_matched) begin
+            best_matched = matched;
+            best_message = message;
+          end
+        end
+        if (extra_fits)
+          extras++;
+      end
+      if (fits == 0) begin
+        fail($sformatf("channel %s %s: no count of steps and samples at the entry fits; best: %s", channel_name(ch), context_text, best_message));
+        return;
+      end
+      if (extras > 1) begin
+        fail($sformatf("channel %s %s: %0d step counts at the entry fit the pulses", channel_name(ch), context_text, extras));
+        return;
+      end
+      if (fits > 1 && min_held > 0) begin
+        fail($sformatf("channel %s %s: %0d sample counts at the entry fit the pulses", channel_name(ch), context_text, fits));
+        return;
+      end
+      check(fit_held >= min_held,
+            $sformatf("channel %s %s: only %0d held DFE words reached the compared steps, %0d needed", channel_name(ch), context_text, fit_held, min_held));
+      if (end_at == CAPTURE_MUST_END)
+        check(fit_end >= 0, $sformatf("channel %s %s: the pulse stream did not end", channel_name(ch), context_text));
+      else
+        check(fit_end == end_at && fit_pulse == 1,
+              $sformatf("channel %s %s: the pulse stream ended at request %0d, pulse %0d; expected request %0d, pulse 1",
+                        channel_name(ch), context_text, fit_end, fit_pulse, end_at));
+      $display("INFO channel %s %s: %0d requests, %0d steps after test_mode rose, %s, %0d held words compared, end at request %0d pulse %0d",
+               channel_name(ch), context_text, capture_marks[ch].size(), fit_extra,
+               fits > 1 ? "samples taken before it not seen" : $sformatf("%0d samples taken before it (%0d from its clk_bb cycle)", fit_taken, fit_taken - centre),
+               fit_held, fit_end, fit_pulse);
+    endtask
+
+    // After test mode the block is used again only after all three resets and a table load
+    task reset_after_test(string context_text);
+      logic [7:0] values [$];
+      logic [63:0] word;
+      power_on_reset();
+      for (int ch = 0; ch < 2; ch++) begin
+        ctrl_value[ch] = 8'h00;
+        plan_index_value[ch] = 8'h00;
+        dfe_mode[ch] = DFE_FULL;
+      end
+      check_ring_registers_clear(context_text);
+      for (int ch = 0; ch < 2; ch++) begin
+        read_regs(ch, REG_STATUS, 4, values);
+        foreach (values[k])
+          check(values[k] === 8'h00, $sformatf("channel %s %s: register %h = %h, expected 00", channel_name(ch), context_text, 8'(REG_STATUS + k), values[k]));
+        read_word(ch, REG_READBACK, word);
+        check(word === 64'h0, $sformatf("channel %s %s: READBACK = %h", channel_name(ch), context_text, word));
+        read_word(ch, REG_ACTIVE_WORD, word);
+        check(word === 64'h0, $sformatf("channel %s %s: ACTIVE_WORD = %h", channel_name(ch), context_text, word));
+      end
+      load_plans();
+      load_sine_rows(offset_zero_rows);
+    endtask
+
+    // Capture requests from running channels, a reset in test mode, and the way back
+    task test_capture();
+      logic [7:0] values [$];
+      int quiet;
+      int reset_request;
+      load_plans();
+      load_sine_rows(offset_zero_rows);
+      dfe_mode[0] = DFE_FULL;
+      dfe_mode[1] = DFE_FULL;
+      start_channel(0, PLAN_0, SOURCE_DFE);
+      start_channel(1, PLAN_0_TURNED, SOURCE_DFE);
+      wait_both(600);
+
+      // Requests until both channels have filled their FIFOs, which gain one word per request,
+      // and then read them dry
+      enter_capture();
+      capture_read(0, REG_PLAN_INDEX, 1, values);
+      check(values[0] === 8'(PLAN_0), $sformatf("channel A PLAN_INDEX reads %h in test mode", values[0]));
+      capture_read(1, REG_PLAN_INDEX, 1, values);
+      check(values[0] === 8'(PLAN_0_TURNED), $sformatf("channel B PLAN_INDEX reads %h in test mode", values[0]));
+      quiet = 0;
+      while (quiet < 3 && capture_marks[0].size() < CAPTURE_MAX_REQUESTS) begin
+        capture_request();
+        quiet = capture_window_quiet(0) && capture_window_quiet(1) ? quiet + 1 : 0;
+      end
+      for (int ch = 0; ch < 2; ch++)
+        capture_expect_status(ch, 8'b0100_0111, 8'b0000_0110, "after its FIFO ran full and then dry in test mode");
+      leave_capture();
+      for (int ch = 0; ch < 2; ch++)
+        check_capture_session(ch, CAPTURE_MUST_END, CAPTURE_MIN_HELD, "in the first capture session");
+
+      reset_after_test("after the resets that follow test mode");
+      start_channel(0, PLAN_0, SOURCE_DFE);
+      start_channel(1, PLAN_0_TURNED, SOURCE_DFE);
+      wait_both(600);
+
+      // The first requests after those resets, then rst_dsm_n taken in test mode
+      enter_capture();
+      capture_read(0, REG_ACTIVE_PLAN, 1, values);
+      check(values[0] === 8'(PLAN_0), $sformatf("channel A ACTIVE_PLAN reads %h in test mode", values[0]));
+      reset_request = capture_marks[0].size();
+      drive_reset(DOMAIN_DSM, 1'b0);
+      repeat (3)
+        capture_request();
+      drive_reset(DOMAIN_DSM, 1'b1);
+      for (int ch = 0; ch < 2; ch++) begin
+        capture_expect_status(ch, 8'b0100_0001, 8'b0000_0000, "after rst_dsm_n in test mode");
+        capture_read(ch, REG_CTRL, 1, values);
+        check(values[0] === 8'h00, $sformatf("channel %s CTRL reads %h after rst_dsm_n in test mode", channel_name(ch), values[0]));
+      end
+      leave_capture();
+      for (int ch = 0; ch < 2; ch++)
+        check_capture_session(ch, reset_request + 1, 0, "in the second capture session");
+
+      reset_after_test("after rst_dsm_n in test mode and the resets that follow");
+      start_channel(0, PLAN_0, SOURCE_DFE);
+      start_channel(1, PLAN_0_TURNED, SOURCE_DFE);
+      wait_both(600);
+      stop_both();
+    endtask
+
     task finish_run();
       for (int ch = 0; ch < 2; ch++) begin
         if (segment_busy[ch] || segment_pending[ch])
@@ -1968,14 +2474,20 @@ module rueda_dtx_tb;
   always @(posedge clk_ring)
     ring_edges++;
 
+  // scan_clk runs free unless the bench is making capture requests
   initial begin
     scan_clk = 1'b0;
     #2.5ns;
     forever begin
-      scan_clk = 1'b1;
-      #5ns;
-      scan_clk = 1'b0;
-      #5ns;
+      if (scan_clk_by_hand) begin
+        scan_clk = scan_clk_request;
+        @(pins_requested);
+      end else begin
+        scan_clk = 1'b1;
+        #(SCAN_HALF_PS * 1ps);
+        scan_clk = 1'b0;
+        #(SCAN_HALF_PS * 1ps);
+      end
     end
   end
 
@@ -2067,6 +2579,7 @@ module rueda_dtx_tb;
       "ring": bench.test_ring();
       "fifo": bench.test_fifo();
       "tables": bench.test_tables();
+      "capture": bench.test_capture();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
