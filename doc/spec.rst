@@ -931,7 +931,9 @@ chain inverts at each stage). The chains are stitched after global placement,
 one domain to a chain. Each domain is cut into strips of equal flop counts
 from west to east, and each chain runs down one half of its strip and back
 up the other, so it starts and ends near the scan pins on the north edge.
-A chain never ends on a synchronizer's first stage.
+A chain never ends on a synchronizer's first stage, nor on a register that
+launches a crossing, because its last flop also drives ``scan_out``, which
+the crossing analysis takes as one more destination in func mode.
 
 With 16 chains and F flops a chain holds between F/17.6 and F/16. The split
 is 11 clk_dsm, 4 clk_bb and 1 clk_ring chains. The first synthesis had 7,336

@@ -195,12 +195,13 @@ foreach name $names chain_count $split {
         set halves [strips $strip 2]
         set order [concat [serpentine [lindex $halves 0] 1] [serpentine [lindex $halves 1] 0]]
 
-        # A chain must not end on a synchronizer's first stage, so the last
-        # plain flop of the strip moves to the end. Swapping the end with its
-        # neighbour alone left a first stage at the end where two of them met
-        # there.
+        # A chain must not end on a synchronizer's first stage or on a
+        # register that launches a crossing, so the last plain flop of the
+        # strip moves to the end. Swapping the end with its neighbour alone
+        # left a first stage at the end where two of them met there.
         set plain [expr {[llength $order] - 1}]
-        while {$plain >= 0 && [regexp $sync_first_stage [[lindex $order $plain] getName]]} {
+        while {$plain >= 0 && ([regexp $sync_first_stage [[lindex $order $plain] getName]]
+                               || [regexp $crossing_launch [[lindex $order $plain] getName]])} {
             incr plain -1
         }
         if {$plain < 0} {

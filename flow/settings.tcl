@@ -161,3 +161,9 @@ set scan_twin {
 set scan_excluded {u_occ_bb u_occ_dsm}
 set functional_clocks {clk_dsm clk_bb clk_ring}
 set sync_first_stage {(^|[./])u_sync_[^./]+[./]stage1}
+
+# Registers that launch a clock-domain crossing
+# The last flop of a chain also drives scan_out, which the crossing analysis
+# takes as one more destination in func mode, so no chain ends on one of
+# these. The names follow the crossings of the sign-off configuration.
+set crossing_launch {(^|[./])(u_fifo[./](write_gray|read_gray|write_active|read_active|wr_overflow|rd_underflow)|u_bb_ctrl[./](command_ack|load_request|running|load_a2?|load_start|command_readback)|u_dsm_ctrl[./](load_ack|status_request|status_report)|u_node[./](dsm_status_ack|enable|staging[^./]*)|u_plan[./](command_[^./]*|active_word[^./]*)|u_reset_hub[./](busy|request_bb|request_dsm|u_sync_busy_(bb|dsm)[./]stage2))([^A-Za-z0-9_]|$)}

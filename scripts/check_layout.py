@@ -13,7 +13,7 @@ SETTINGS = [
     "aspect_ratio", "core_margin", "core_size", "die_size", "baseband_share", "macro_channel", "macro_halo",
     "min_row_width", "pin_layer_horizontal", "pin_layer_vertical", "m7_reserve_every",
     "m7_width", "signal_layers", "clock_layers", "top_signal_layer", "scan_chains",
-    "scan_balance", "functional_clocks", "sync_first_stage",
+    "scan_balance", "functional_clocks", "sync_first_stage", "crossing_launch",
 ]
 WEST = ["clk_bb", "rst_bb_n", "dfe_a_*", "dfe_b_*"]
 EAST = ["clk_dsm", "rst_dsm_n", "pulse_a*", "pulse_b*"]
@@ -436,8 +436,10 @@ def main():
                      f"chain {index}: {len(flops)} flops from {port} to scan_out[{index}], "
                      f"domain {sorted(domains)}")
         if flops:
-            check.expect("scan_chains", not re.search(settings["sync_first_stage"], flops[-1]),
-                         f"chain {index} ends on {flops[-1]}, no synchronizer's first stage")
+            check.expect("scan_chains", not re.search(settings["sync_first_stage"], flops[-1])
+                         and not re.search(settings["crossing_launch"], flops[-1]),
+                         f"chain {index} ends on {flops[-1]}, neither a synchronizer's first stage "
+                         f"nor a register that launches a crossing")
     check.expect("scan_chains", len([chain for chain in chains if chain[3]]) == int(settings["scan_chains"]),
                  f"{len([chain for chain in chains if chain[3]])} complete chains, "
                  f"{settings['scan_chains']} wanted")
