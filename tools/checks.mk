@@ -4,19 +4,29 @@
 # newest layout with clock trees
 CHECKS_DIR ?= build/checks
 CHECKS_PNR_DIR ?= build/pnr
-OCC_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) $(SYN_DIR)/rueda_dtx.v)
 SCAN_NETLIST ?=
 TARGETS_DEF ?= $(wildcard $(CHECKS_PNR_DIR)/final.def)
 TARGETS_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/final.spef)
 CHECK_SIM_INPUTS = tests/netlist.py tests/gate_sim.py
 
+# The controller check takes the routed layout alone. OCC_SS_SDF and
+# OCC_FF_SDF may name ready SDF files in place of those written from its
+# parasitics.
+OCC_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
+OCC_DEF ?= $(CHECKS_PNR_DIR)/final.def
+OCC_SPEF ?= $(CHECKS_PNR_DIR)/final.spef
+OCC_SS_SDF ?=
+OCC_FF_SDF ?=
+
 .PHONY: checks check-occ check-scan check-xprop check-targets
 
 checks: check-occ check-scan check-xprop check-targets
 
-# Clock controllers in the netlist, from an unknown start with unit delays
-check-occ: $(OCC_NETLIST) $(CHECK_SIM_INPUTS) tests/occ/occ_setup.py tests/occ/occ_tb.sv tests/occ/occ_monitor.sv
-	OCC_WORK=$(CHECKS_DIR)/occ tools/sim_occ.sh $(OCC_NETLIST)
+# Clock controllers in the routed netlist, from an unknown start, with unit
+# delays and with the layout's SDF at SS and FF
+check-occ: $(CHECK_SIM_INPUTS) scripts/write_sdf.tcl tests/occ/occ_setup.py tests/occ/occ_tb.sv tests/occ/occ_monitor.sv
+	OCC_WORK=$(CHECKS_DIR)/occ OCC_SS_SDF=$(OCC_SS_SDF) OCC_FF_SDF=$(OCC_FF_SDF) \
+	  tools/sim_occ.sh $(OCC_NETLIST) $(OCC_DEF) $(OCC_SPEF)
 
 # Every scan chain of the stitched netlist, before and after a capture
 check-scan: $(CHECK_SIM_INPUTS) tests/scan/scan_setup.py tests/scan/scan_tb.sv
