@@ -896,6 +896,20 @@ the same trees run from scan_clk, which enters on the north edge and reaches
 both controllers through a trunk with no insertion cap, so their skew is
 unchanged, and hold around the controllers must close at FF.
 
+A clock pulse on a fast tree is full when it is high for at least 45% of the
+functional period and then low for as long (800 ps for clk_bb, 400 ps for
+clk_dsm), and a capture must give exactly two full pulses whose rising edges
+are one period apart. A runt is a high or low phase shorter than the minimum
+pulse width of the tree's sinks. These are the SDFHx1 to SDFHx4 scan flops in
+RVT, LVT and SLVT, and their Liberty tables grow with the clock slew. We read
+them at 80 ps, about twice the slew that the routed trees give at SS (36 ps
+on the 31-tap layout, 46 ps on the 23-tap one). There the kit asks for at
+most 100.7 ps high (SDFHx3_ASAP7_75t_R) and 80.6 ps low (every master) at SS,
+and 80.6 ps either way at FF. A phase shorter than 101 ps high or 81 ps low
+at SS, or 81 ps at FF, is therefore a runt, as long as no scan flop's clock
+pin sees more than 80 ps of slew. Phases between a runt and a full pulse
+still fail wherever a full pulse is due.
+
 The SRAM and register file clock pins are taken off the trees before they are
 built. Each then gets a buffer of its own beside the leaf buffer nearest to
 it, fed by that leaf's input, so the macro is clocked as a sibling of the

@@ -144,3 +144,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 78,039, 57.1%
+   * - :doc:`r07-controller-timing`
+     - e384ed6 layout, 0fd3208 check
+     - controller simulation, SDF at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 9 runs, two full pulses per capture at 12 probes

@@ -23,6 +23,10 @@ Faults:
   late-register    one register behind the clk_dsm controller takes its clock
                    through 24 buffers (after placement and clock trees,
                    scripts/targets_timing.tcl must report skew and insertion)
+  weak-clock-leaf  the clock buffer that drives the most register clock pins
+                   becomes a BUFx2, so their clock slew far exceeds 80 ps
+                   (with the routed layout's SPEF, scripts/write_sdf.tcl and
+                   so tools/sim_occ.sh must stop on the slew)
 """
 
 import os
@@ -120,6 +124,20 @@ def late_register(design):
     buffer_chain(design, dsm[0], "CLK", 24, "broken_clock")
 
 
+def weak_clock_leaf(design):
+    counts = {}
+    for instance in design.instances:
+        if re.match(r"^(DFF|SDF)", instance.cell) and "CLK" in instance.pins:
+            driver = design.driver.get(design.resolve(instance.pins["CLK"][0]))
+            if driver and re.match(r"^BUF", driver[0].cell):
+                counts[driver[0].name] = counts.get(driver[0].name, 0) + 1
+    if not counts:
+        raise netlist.NetlistError("no buffer drives a register clock pin")
+    name = max(sorted(counts), key=lambda n: counts[n])
+    buffer = next(i for i in design.instances if i.name == name)
+    buffer.cell = "BUFx2_ASAP7_75t_R"
+
+
 FAULTS = {
     "occ-and-gate": occ_and_gate,
     "occ-open-gate": occ_open_gate,
@@ -127,6 +145,7 @@ FAULTS = {
     "stuck-scan-enable": stuck_scan_enable,
     "slow-gray-bit": slow_gray_bit,
     "late-register": late_register,
+    "weak-clock-leaf": weak_clock_leaf,
 }
 
 

@@ -1,8 +1,6 @@
-// Clock controllers of the netlist in func, shift and capture
+// Clock controllers of the routed netlist in func, shift and capture
 
 `timescale 1ns/10fs
-
-`include "occ_probes.svh"
 
 module occ_tb;
 
@@ -10,6 +8,7 @@ module occ_tb;
   localparam realtime DSM_PERIOD = BB_PERIOD / 2;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime SCAN_PERIOD = 10.0;
+  localparam realtime MAX_LAG = 3.0;
   localparam int REQUESTS = 8;
 
   // Request times step through one clk_bb period in uneven steps
@@ -18,6 +17,12 @@ module occ_tb;
   localparam logic [1:0] FOLLOW_NONE = 2'd0;
   localparam logic [1:0] FOLLOW_FUNCTIONAL = 2'd1;
   localparam logic [1:0] FOLLOW_SCAN = 2'd2;
+
+  localparam logic [2:0] STAGE_FUNC = 3'd0;
+  localparam logic [2:0] STAGE_ENTRY = 3'd1;
+  localparam logic [2:0] STAGE_SHIFT = 3'd2;
+  localparam logic [2:0] STAGE_TO_CAPTURE = 3'd3;
+  localparam logic [2:0] STAGE_TO_SHIFT = 3'd4;
 
   logic        clk_bb = 1'b0;
   logic        clk_dsm = 1'b0;
@@ -38,6 +43,7 @@ module occ_tb;
   logic [1:0]  follow = FOLLOW_NONE;
   logic        armed = 1'b0;
   logic        capture_window = 1'b0;
+  logic [2:0]  stage = STAGE_FUNC;
   realtime     dsm_phase;
   int          phase_ps;
 
@@ -65,26 +71,60 @@ module occ_tb;
     .scan_out       (scan_out)
   );
 
-  wire bb_clock = `OCC_BB_CLOCK;
-  wire dsm_clock = `OCC_DSM_CLOCK;
+  // Probes: each controller's output gate and five register clock pins of its tree
+  `include "occ_probes.svh"
+  `include "occ_expect.svh"
 
-  occ_monitor #(.NAME("clk_bb_int"), .PERIOD(BB_PERIOD)) bb_monitor (
-    .clock_out        (bb_clock),
-    .functional_clock (clk_bb),
-    .scan_clock       (scan_clk),
-    .follow           (follow),
-    .armed            (armed),
-    .capture_window   (capture_window)
-  );
+  // Checks at the end of each window, run in every probe's monitor
+  event    window_end;
+  event    capture_end;
+  event    report_now;
+  string   window_name;
+  int      request_index;
+  int      probe_errors[PROBES];
+  int      probe_pairs[PROBES];
+  realtime first_rise[PROBES];
+  realtime last_fall[PROBES];
 
-  occ_monitor #(.NAME("clk_dsm_int"), .PERIOD(DSM_PERIOD)) dsm_monitor (
-    .clock_out        (dsm_clock),
-    .functional_clock (clk_dsm),
-    .scan_clock       (scan_clk),
-    .follow           (follow),
-    .armed            (armed),
-    .capture_window   (capture_window)
-  );
+  for (genvar i = 0; i < PROBES; i++) begin : g_probe
+    occ_monitor #(
+      .NAME                (PROBE_NAME[i]),
+      .KIND                (PROBE_KIND[i]),
+      .CORNER              (CORNER),
+      .PERIOD              (PROBE_DSM[i] ? DSM_PERIOD : BB_PERIOD),
+      .SCAN_PERIOD         (SCAN_PERIOD),
+      .MIN_HIGH            (MIN_HIGH),
+      .MIN_LOW             (MIN_LOW),
+      .MAX_LAG             (MAX_LAG),
+      .FUNCTIONAL_RISE_LAG (FUNCTIONAL_RISE_LAG[i]),
+      .FUNCTIONAL_FALL_LAG (FUNCTIONAL_FALL_LAG[i]),
+      .SCAN_RISE_LAG       (SCAN_RISE_LAG[i]),
+      .SCAN_FALL_LAG       (SCAN_FALL_LAG[i])
+    ) monitor (
+      .probe            (probe[i]),
+      .functional_clock (PROBE_DSM[i] ? clk_dsm : clk_bb),
+      .scan_clock       (scan_clk),
+      .follow           (follow),
+      .armed            (armed),
+      .capture_window   (capture_window),
+      .stage            (stage)
+    );
+
+    always @(window_end)
+      monitor.check_following(window_name);
+
+    always @(capture_end) begin
+      monitor.check_capture(request_index);
+      first_rise[i] = monitor.first_rise;
+      last_fall[i] = monitor.last_fall;
+    end
+
+    always @(report_now) begin
+      monitor.report(REQUESTS);
+      probe_errors[i] = monitor.errors;
+      probe_pairs[i] = monitor.pairs;
+    end
+  end
 
   // Functional clocks
   // clk_dsm is locked to clk_bb at 2:1 with the phase given by +dsm_phase_ps.
@@ -118,6 +158,15 @@ module occ_tb;
     end
   endtask
 
+  // The last probe edges of a window come up to MAX_LAG after its last source edge
+  task automatic end_window(input string window);
+    follow = FOLLOW_NONE;
+    #(MAX_LAG);
+    window_name = window;
+    ->window_end;
+    #(0.001);
+  endtask
+
   int errors;
 
   initial begin
@@ -132,66 +181,80 @@ module occ_tb;
     rst_ring_n = 1'b1;
     #(10 * RING_PERIOD);
 
-    // func: both outputs follow their functional clocks
+    // func: every probe follows its functional clock
     armed = 1'b1;
+    stage = STAGE_FUNC;
     follow = FOLLOW_FUNCTIONAL;
     #(20 * RING_PERIOD);
-    follow = FOLLOW_NONE;
-    bb_monitor.check_following("func");
-    dsm_monitor.check_following("func");
-    #(RING_PERIOD);
+    stage = STAGE_ENTRY;
+    end_window("func");
 
-    // Into shift, as a tester starts; this switch is not judged
-    armed = 1'b0;
+    // func to shift
+    // test_mode rises first, while clk_ring is low, so each clock gate closes
+    // at its latch, and scan_en follows a scan_clk period later while scan_clk
+    // is low. The moment of the switch moves with the clk_dsm phase setting,
+    // so the runs enter test mode at different points of the clk_bb cycle.
+    @(negedge clk_ring);
+    #(1.37 * dsm_phase);
     test_mode = 1'b1;
+    #(SCAN_PERIOD);
     scan_en = 1'b1;
-    shift(4);
+    follow = FOLLOW_SCAN;
+    shift(2);
+    #(SCAN_PERIOD / 4);
+    end_window("the first shift pulses");
 
-    // shift: both outputs follow scan_clk
-    armed = 1'b1;
+    // shift: every probe follows scan_clk
+    stage = STAGE_SHIFT;
     follow = FOLLOW_SCAN;
     shift(4);
 
     for (int request = 0; request < REQUESTS; request++) begin
       #(SCAN_PERIOD / 4);
-      follow = FOLLOW_NONE;
-      bb_monitor.check_following($sformatf("shift before capture %0d", request));
-      dsm_monitor.check_following($sformatf("shift before capture %0d", request));
+      end_window($sformatf("shift before capture %0d", request));
 
       // capture: scan_en falls a period ahead of the request pulse
+      stage = STAGE_TO_CAPTURE;
       scan_en = 1'b0;
       capture_window = 1'b1;
       #(SCAN_PERIOD + request * REQUEST_STEP);
       scan_pulse();
       #(6 * SCAN_PERIOD);
       capture_window = 1'b0;
-      bb_monitor.check_capture(request);
-      dsm_monitor.check_capture(request);
-      if (dsm_monitor.first_rise <= bb_monitor.last_fall) begin
+      request_index = request;
+      ->capture_end;
+      #(0.001);
+      if (first_rise[DSM_OUTPUT] <= last_fall[BB_OUTPUT]) begin
         errors++;
-        $error("capture %0d: the clk_dsm pair starts at %0t, before the clk_bb pair ends at %0t", request,
-               dsm_monitor.first_rise, bb_monitor.last_fall);
+        $error("capture %0d: the clk_dsm pair starts at %0.1f ps, before the clk_bb pair ends at %0.1f ps", request,
+               1000.0 * first_rise[DSM_OUTPUT], 1000.0 * last_fall[BB_OUTPUT]);
       end
 
-      // Back to shift, checking the first pulse after the capture
+      // capture to shift, judged up to the end of the first shift pulse
+      // The stage moves on once the probes have seen that pulse end.
+      stage = STAGE_TO_SHIFT;
       scan_en = 1'b1;
       follow = FOLLOW_SCAN;
-      shift(3);
+      shift(1);
+      fork
+        #(MAX_LAG) stage = STAGE_SHIFT;
+      join_none
+      shift(2);
     end
     #(SCAN_PERIOD / 4);
-    follow = FOLLOW_NONE;
-    bb_monitor.check_following("shift after the last capture");
-    dsm_monitor.check_following("shift after the last capture");
+    end_window("shift after the last capture");
 
-    errors += bb_monitor.errors + dsm_monitor.errors;
-    $display("clk_bb_int: %0d of %0d captures with two pulses, shortest phase %0.1f ps", bb_monitor.pairs,
-             REQUESTS, 1000.0 * bb_monitor.shortest_phase);
-    $display("clk_dsm_int: %0d of %0d captures with two pulses, shortest phase %0.1f ps", dsm_monitor.pairs,
-             REQUESTS, 1000.0 * dsm_monitor.shortest_phase);
-    if (errors == 0 && bb_monitor.pairs == REQUESTS && dsm_monitor.pairs == REQUESTS)
-      $display("OCC PASS dsm_phase_ps=%0d", phase_ps);
+    ->report_now;
+    #(0.001);
+    for (int i = 0; i < PROBES; i++) begin
+      errors += probe_errors[i];
+      if (probe_pairs[i] != REQUESTS)
+        errors++;
+    end
+    if (errors == 0)
+      $display("OCC PASS %s dsm_phase_ps=%0d", CORNER, phase_ps);
     else
-      $display("OCC FAIL dsm_phase_ps=%0d errors=%0d", phase_ps, errors);
+      $display("OCC FAIL %s dsm_phase_ps=%0d errors=%0d", CORNER, phase_ps, errors);
     $finish;
   end
 
