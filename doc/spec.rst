@@ -902,8 +902,8 @@ clk_dsm), and a capture must give exactly two full pulses whose rising edges
 are one period apart. A runt is a high or low phase shorter than the minimum
 pulse width of the tree's sinks. These are the SDFHx1 to SDFHx4 scan flops in
 RVT, LVT and SLVT, and their Liberty tables grow with the clock slew. We read
-them at 80 ps, about twice the slew that the routed trees give at SS (36 ps
-on the 31-tap layout, 46 ps on the 23-tap one). There the kit asks for at
+them at 80 ps, about twice the slew that the routed trees give at SS (36 to
+46 ps on the layouts built so far, 37 ps on the final one). There the kit asks for at
 most 100.7 ps high (SDFHx3_ASAP7_75t_R) and 80.6 ps low (every master) at SS,
 and 80.6 ps either way at FF. A phase shorter than 101 ps high or 81 ps low
 at SS, or 81 ps at FF, is therefore a runt, as long as no scan flop's clock

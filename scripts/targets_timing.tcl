@@ -315,6 +315,34 @@ proc shift_trees {} {
     }
 }
 
+# clk_ring tree in func, reported without a limit
+# Every register clock pin that clk_ring reaches counts.
+proc ring_tree {} {
+    set latest ""
+    set earliest ""
+    set registers 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [clock_arrival $pin clk_ring max]
+        if {$arrival eq ""} {
+            continue
+        }
+        incr registers
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    if {$registers == 0} {
+        fault "clk_ring: no register sees clk_ring in func"
+        return
+    }
+    figure clk_ring_registers $registers
+    figure clk_ring_insertion_ps [format %.1f $latest]
+    figure clk_ring_skew_ps [format %.1f [expr {$latest - $earliest}]]
+}
+
 # Gray pointer skew at the first stages of each synchronizer
 # The latest bit counts with late data and an early clock, the earliest with
 # early data and a late clock.
@@ -396,6 +424,9 @@ proc run_session {mode corner def_file} {
     } else {
         fast_trees $mode
     }
+    if {$mode eq "func"} {
+        ring_tree
+    }
     # In capture the pointers do not cross, so the figure there is for
     # information. It reads the same wires when func mode cannot be timed.
     if {$mode ne "shift"} {
@@ -420,8 +451,9 @@ set checks {
     u_chan_b.u_fifo.u_sync_rd_gray_skew_ps gray_skew_limit
 }
 
+# TT in func mode only, for the integration notes
 set sessions {
-    func ss  func ff  capture ss  capture ff  shift ss  shift ff
+    func ss  func tt  func ff  capture ss  capture ff  shift ss  shift ff
 }
 
 # Every figure that a session must give
@@ -431,7 +463,8 @@ proc expected_figures {mode} {
     }
     set figures {clk_bb_insertion_ps clk_dsm_insertion_ps}
     if {$mode eq "func"} {
-        lappend figures u_chan_a.u_fifo.u_sync_wr_gray_skew_ps u_chan_b.u_fifo.u_sync_rd_gray_skew_ps
+        lappend figures u_chan_a.u_fifo.u_sync_wr_gray_skew_ps u_chan_b.u_fifo.u_sync_rd_gray_skew_ps \
+            clk_ring_insertion_ps
     }
     return $figures
 }
