@@ -40,8 +40,13 @@ read_verilog $netlist
 link_design $design
 
 # Outline
+# As in the floorplan, a die fixed in the settings wins over the core with
+# its smallest margin all round.
 set die_width [expr {[lindex $core_size 0] + 2 * $core_margin}]
 set die_height [expr {[lindex $core_size 1] + 2 * $core_margin}]
+if {[llength $die_size] == 2} {
+    lassign $die_size die_width die_height
+}
 set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
 if {[$master getType] ne "BLOCK"} {
@@ -120,9 +125,10 @@ dict for {name mterm} $pins {
 }
 
 # Supply pins
-# Each rail is a set of M9 straps over the core's height.
-set core_bottom $core_margin
-set core_top [expr {$die_height - $core_margin}]
+# Each rail is a set of M9 straps over the core's height. The core is
+# centred in the die.
+set core_bottom [expr {($die_height - [lindex $core_size 1]) / 2}]
+set core_top [expr {$die_height - $core_bottom}]
 set straps 0
 foreach {name type} {VDD POWER VSS GROUND} {
     if {![dict exists $supplies $name] || [[dict get $supplies $name] getSigType] ne $type} {
