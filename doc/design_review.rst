@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 worked from the requirements and the plan alone. Each finding below comes with
 the case that fails, and the table keeps the fix and the test or run that now
-covers it. A second reading of the plan added the cases C1 to C4. Where a test
+covers it. A second reading of the plan added the cases C1 to C4, and a
+reading of the finished block, its tests and its documents added D1 to D7. Where a test
 is named it is a run of the top-level testbench (``+test=NAME``) or an analysis
 of the reference model (``model/NAME.py``); the results are in the run records
 and in the model document.
@@ -141,3 +142,79 @@ and in the model document.
      - Reads of the playback and sine tables are refused while the channel is
        enabled, with READBACK_VALID cleared and REFUSED_READS counted.
      - Bench run ``tables``.
+   * - D1
+     - Every testbench run holds ``test_mode`` and ``scan_en`` at 0, so a
+       controller fault that only shows in capture (a request flop's reset
+       value, the polarity of a gate's clock, the functional enable of the
+       output gate, the scan_en latch) passes the bench; four of the five
+       mutants that survived over all modules were of this kind.
+     - high
+     - A run that enters capture from a running channel in the order the
+       specification sets, gives capture requests, checks the pulse words
+       against the model stepped by two per request, and returns to
+       functional mode.
+     - Bench run ``capture``; sign-off ``mutants``.
+   * - D2
+     - The controller simulation annotates unit delays, so its shortest
+       phases hold by construction and say nothing about runts or duty at
+       the switches of the routed layout.
+     - medium
+     - The simulation runs on SDF written from the layout's extracted
+       parasitics at SS and at FF, probes each controller's output gate and
+       leaf clock pins of both trees, and judges runts against the sinks'
+       minimum pulse width.
+     - ``make check-occ``; run records, "Controller pulses with the routed
+       layout's delays".
+   * - D3
+     - Only the core was 1.6:1. The die of 235.872 x 149.040 um was 1.583:1,
+       and chip integration places the die.
+     - medium
+     - A die of 238.464 x 149.040 um, exactly 1.6:1 on the row and M7 grids,
+       with the core centred at 52% and wider east and west margins.
+     - ``scripts/check_layout.py`` (die aspect, sizes, centring), seen to
+       fail on the old layout and on ``break_layout.py narrow-die``.
+   * - D4
+     - The size section kept 31 interpolator taps because they balance the
+       scan chains, but no shorter length had been tried; 23 taps meets the
+       scan target with 3,876 fewer cells.
+     - low
+     - ``INTERP_TAPS`` is 23, the shortest accepted length that meets the
+       scan target. The cell count and the locked cell ceiling are no longer
+       listed as misses.
+     - Trial syntheses at 19 to 31 taps (specification, size section);
+       bench at 23 taps; ``scripts/check_layout.py`` (chains 664 to 716).
+   * - D5
+     - The README gave the skew at the port registers as the fast-tree skew,
+       and its picture showed only wires, so the floorplan could not be read
+       from it.
+     - low
+     - The tree skew and insertion over every register behind each
+       controller, in func and capture at SS and FF, and a picture with the
+       macros, both trees, the controllers and the domain boundary.
+     - ``make check-targets``; ``make layout-image``.
+   * - D6
+     - The scan stitching moved a synchronizer's first stage off the end of
+       a chain by one swap, so where two first stages met at the end one of
+       them still closed the chain (the ring chain of the 23-tap layout).
+       Two clk_bb chains of that layout also ended on registers that launch
+       crossings (``load_a2``, ``command_readback``), so ``scan_out`` took
+       their data with no qualifier, and the crossing analysis failed.
+     - medium
+     - The strip's last flop that is neither a first stage nor a crossing's
+       launching register moves to the end of the chain.
+     - ``scripts/check_layout.py`` on the stitched and the routed layout;
+       sign-off ``crossings``.
+   * - D7
+     - A mutant of the alignment stage (bit 9 of the sum of the three
+       partial products) survived, and the only argument that no input
+       reaches it was a sentence on the carry of the rounding constant.
+     - low
+     - None in the design. The mutant replaces one bit of the finished
+       40-bit sum ``S``, and the rounded value is ``(S + 2^15)[39:16]``,
+       which equals ``S[39:16] + S[15]`` because the constant has zeros in
+       bits 0 to 14. No bit below 15 of ``S`` reaches the output or its
+       saturation, whatever the inputs.
+     - A solver query over all partial values (no input found for bits 0,
+       9 and 14, inputs found at once for bits 15 and 16) and a count over
+       every low half of the sum (run records, "Closure run").
+

@@ -1,15 +1,15 @@
 name,figure,value
 rueda_dtx,bench_samples_per_kcycle,1000
-rueda_dtx,cell_area_um2,12253.5
-rueda_dtx,core_area_um2,33510.2
-rueda_dtx,die_area_um2,35154.4
+rueda_dtx,cell_area_um2,11640.5
+rueda_dtx,core_area_um2,33260.1
+rueda_dtx,die_area_um2,35540.7
 rueda_dtx,excepted_endpoints,2614
 rueda_dtx,exceptions,32
-rueda_dtx,hold_slack_ns,0.009271
+rueda_dtx,hold_slack_ns,0.009432
 rueda_dtx,max_delays_ns,12.6667
 rueda_dtx,period_ns,0.8889
-rueda_dtx,power_mw,95.4086
-rueda_dtx,setup_slack_ns,0.017987
-rueda_dtx,synth_cells,76219
-rueda_dtx,timed_endpoints,71281
-rueda_dtx,wire_length_um,390918
+rueda_dtx,power_mw,93.5913
+rueda_dtx,setup_slack_ns,0.022422
+rueda_dtx,synth_cells,72343
+rueda_dtx,timed_endpoints,68041
+rueda_dtx,wire_length_um,375451
