@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and
-worked from the requirements and the plan alone. Each finding below comes with
-the case that fails, and the table keeps the fix and the test or run that now
-covers it. A second reading of the plan added the cases C1 to C4, and a
-reading of the finished block, its tests and its documents added D1 to D7. Where a test
-is named it is a run of the top-level testbench (``+test=NAME``) or an analysis
-of the reference model (``model/NAME.py``); the results are in the run records
-and in the model document.
+The plan was read against the requirements before design work, and the
+findings R1 onwards came from that reading. Each finding comes with the case
+that fails, and the table keeps the fix and the test or run that now covers
+it. A second reading of the plan added the cases C1 to C4, and a reading of
+the finished block, its tests and its documents added D1 to D7. Where a test
+is named it is a run of the top-level testbench (``+test=NAME``) or an
+analysis of the reference model (``model/NAME.py``); the results are in the
+run records and in the model document.
 
 .. list-table::
    :header-rows: 1

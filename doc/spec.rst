@@ -616,8 +616,11 @@ RTL freeze
 
 The RTL was frozen at commit 12b0b16, once the routed layout passed the
 sign-off command's timing and layout groups and the testbench covered 98.9%
-of the RTL's lines and 97.5% of its branches. A later change of ``rtl/`` needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit message.
+of the RTL's lines and 97.5% of its branches. A later change of ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit message. One change followed, for the review finding D4:
+``INTERP_TAPS`` went from 31 to 23 (commit 25b0e9d), as the size section
+explains.
 
 Implementation plan
 ===================
@@ -955,4 +958,6 @@ scan flops in clk_dsm, 2,864 in clk_bb and 840 in clk_ring, so chains ran
 from 666 to 840 flops, a spread of 26%. The ring domain held two copies that
 no function needed (the staging word copied at each table command and the
 active plan index beside the plan word); without them it holds about 700,
-which brings all chains within 10% of each other.
+which brings all chains within 10% of each other. At 23 interpolator taps
+the clk_dsm domain holds 7,312 scan flops, and the chains run from 664 to
+716 flops (7.8%).

@@ -153,3 +153,12 @@ count. Each row links the record that explains it.
      - 
      - 
      - 9 of 9 runs, two full pulses per capture at 12 probes
+   * - :doc:`r08-closure-run`
+     - f9e50e5 (rebuilt from a clean clone)
+     - sign-off, whole: SIGNOFF PASS
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,520, 57.0%
