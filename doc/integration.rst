@@ -2,15 +2,23 @@ Integration notes
 =================
 
 Rueda-DTX is placed four times on the transmit chip, one block for each pair
-of antennas. This page collects what the chip level must provide and what it
-may rely on. Ports, registers and their behaviour are in the interface
-document.
+of antennas. It is one flat hard block in ASAP7. Each of its four clock pins
+feeds a clock tree of the block's own, its supply pins are M9 straps, and
+every third M7 track over it is left free for the chip's clock and bus
+routes. This page collects what the chip level must provide and what it may
+rely on. Ports, registers and their behaviour are in the interface document.
+
+The figures below are those of the routed layout of release 1.0, built by
+``make signoff`` from commit f9e50e5 in a clean checkout (run records,
+"Closure run" and "Release 1.0"). Pins, straps and tracks are read from its
+DEF and the technology LEF.
 
 Views
 -----
 
 ``make handoff`` writes the views that the chip level reads, from the routed
-database and the committed constraints, into ``build/handoff``:
+database and the committed constraints, into ``build/handoff``, and then
+reads the abstract and the timing views back against the netlist:
 
 .. list-table::
    :header-rows: 1
@@ -18,39 +26,268 @@ database and the committed constraints, into ``build/handoff``:
    * - View
      - Contents
    * - GDS
-     - the block with its cells and fill, streamed with the kit's layer map
+     - the block with its cells, fillers and wires, streamed with the kit's
+       layer map, with the SRAM and register file masters as empty cells,
+       because the kit has no layout for them
    * - LEF
-     - outline, pins on their edges and layers, obstructions, the M9 supply
-       straps as pins; the reserved M7 tracks are left free
+     - outline, pins on their edges and layers, obstructions over M1 to M6
+       and M8, M7 obstructed on the block's own tracks only, the M9 supply
+       straps as pins and nothing else on M9
    * - Liberty
-     - timing views at SS, TT and FF, each written in a session of its own
+     - timing views of func mode at SS, TT and FF, each written in a session
+       of its own
    * - Netlist and SPEF
-     - the final netlist and its extracted parasitics per corner
+     - the final netlist and its extracted parasitics, one file per corner,
+       which hold the same wires, because the kit has one set of extraction
+       rules
    * - SDC
-     - the constraints of each mode (func, shift, capture)
+     - the constraints of each mode (func, shift, capture), with the port
+       budgets tied to their reference registers
 
 Figures that rest on the SRAM and register file models are estimates, because
-the kit gives those macros typical views only; the block times them with a
-10% derate.
+the kit gives those macros typical views only. The block times them at every
+corner with a 10% derate.
 
-Outline, pins and layers
-------------------------
+Outline and placement
+---------------------
 
-The block is a rectangle of 235.872 x 149.040 um (core 231.552 x
-144.720 um), long sides north and south. The DFE inputs and
-``clk_bb`` are on the west edge, the pulse outputs and ``clk_dsm`` on the east
-edge, and the ring, scan and test pins with ``clk_ring`` and ``rst_ring_n`` on
-the east part of the north edge. Channel A's pins are in the north half of
-the west and east edges and channel B's in the south half.
+.. list-table::
+   :header-rows: 1
 
-The block routes signals on M2 to M7. Every third M7 track, counting from the
-first track of the block's M7 grid (pitch 64 nm, vertical), is free over the
-whole block for the chip's clock and bus routes, and nothing of the block
-touches those tracks. M8 and M9 carry only power. The supply pins are the M9
-straps (VDD and VSS, 1.6 um wide at a pitch of 10.8 um).
+   * - Item
+     - Value
+   * - Die
+     - 238.464 x 149.040 um (35,541 um2), 1.6:1
+   * - Orientation
+     - as built (R0), long sides north and south
+   * - Origin
+     - the die's south-west corner, which is also the abstract's origin
+   * - Core
+     - 229.824 x 144.720 um, from (4.320, 2.160) to (234.144, 146.880) um
+   * - Margins
+     - 4.320 um east and west, 2.160 um north and south
+   * - Signal pin tracks
+     - M4 at y = 0.012 + 0.048 k um, M5 at x = 0.012 + 0.048 k um
+   * - Reserved M7 tracks
+     - x = 0.016 + 0.192 j um (section on routing layers)
 
-Clocks and resets
------------------
+Every position on this page is in um from the block's origin. The pins and the
+reserved tracks lie on the kit's track grids counted from that origin, so a
+chip whose tracks follow the kit's grids keeps them aligned when it places the
+block's origin on a multiple of 0.192 um in x and of 0.048 um in y. Only the
+R0 orientation was checked, not a mirrored or rotated placement.
+
+Pins
+----
+
+The signal pins are 0.024 um wide, one track, and reach 0.084 um into the
+block from its edge. West and east pins are on M4, north pins on M5, and the
+south edge has none. Positions are the pin centres along the edge. The bits of
+a bus are not in order along the edge, so the abstract gives the place of each
+bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+     - Clock
+   * - west
+     - ``dfe_b_data[31:0]``, ``dfe_b_valid``
+     - M4
+     - y 47.340 to 53.292
+     - clk_bb
+   * - west
+     - ``rst_bb_n``
+     - M4
+     - y 74.316
+     - asynchronous
+   * - west
+     - ``clk_bb``
+     - M4
+     - y 75.276
+     - 
+   * - west
+     - ``dfe_a_valid``, ``dfe_a_data[31:0]``
+     - M4
+     - y 95.532 to 101.388
+     - clk_bb
+   * - east
+     - ``pulse_b[3:0]``
+     - M4
+     - y 57.612 to 58.476
+     - clk_dsm
+   * - east
+     - ``rst_dsm_n``
+     - M4
+     - y 72.588
+     - asynchronous
+   * - east
+     - ``clk_dsm``
+     - M4
+     - y 75.372
+     - 
+   * - east
+     - ``pulse_a[3:0]``
+     - M4
+     - y 116.556 to 117.516
+     - clk_dsm
+   * - north
+     - ``clk_ring``
+     - M5
+     - x 138.732
+     - 
+   * - north
+     - ``ring_in[7:0]``, ``ring_in_valid``
+     - M5
+     - x 138.828 to 139.596
+     - clk_ring
+   * - north
+     - ``ring_out[7:0]``, ``ring_out_valid``
+     - M5
+     - x 139.692 to 140.460
+     - clk_ring
+   * - north
+     - ``rst_ring_n``
+     - M5
+     - x 140.556
+     - asynchronous
+   * - north
+     - ``scan_out[15:0]``
+     - M5
+     - x 140.652 to 142.188
+     - scan_clk
+   * - north
+     - ``test_mode``
+     - M5
+     - x 141.804
+     - static
+   * - north
+     - ``scan_en``
+     - M5
+     - x 142.284
+     - scan_clk
+   * - north
+     - ``scan_in[9:1]``, ``scan_in[15]``
+     - M5
+     - x 142.380 to 143.244
+     - scan_clk
+   * - north
+     - ``scan_clk``
+     - M5
+     - x 220.428
+     - 
+   * - north
+     - ``scan_in[0]``, ``scan_in[14:10]``
+     - M5
+     - x 230.604 to 231.084
+     - scan_clk
+
+Channel A's data pins are in the north half of the west and east edges and
+channel B's in the south half. Each clock pin lies near its reset pin.
+
+Routing layers and reserved M7 tracks
+-------------------------------------
+
+The block routes signals on M2 to M7 and uses M8 and M9 for power only. Every
+third M7 track is reserved for the chip. In the layout each reserved track
+carries an M7 routing blockage one wire wide over the die's full height, and
+no shape of the block lies on it. In the abstract the block's own M7 tracks
+are obstructed one wire wide and no M7 shape comes within 0.048 um (half a
+wire plus the spacing) of a reserved track's centre line. The figures below
+are read from the technology LEF and the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - M7
+     - vertical, pitch 0.064 um, width 0.032 um, spacing 0.032 um
+   * - M7 tracks of the block
+     - 3,726, at x = 0.016 + 0.064 k um (k = 0 to 3,725, the last at 238.416 um)
+   * - Reserved
+     - every third track counted from the first, at x = 0.016 + 0.192 j um
+       (j = 0 to 1,241)
+   * - First and last reserved track
+     - x = 0.016 um and x = 238.288 um
+   * - Count
+     - 1,242 reserved, 2,484 for the block
+
+The block's M7 supply landings (next section) use its own tracks.
+
+Supply straps
+-------------
+
+The supply pins are the 42 M9 straps, VSS and VDD in turn, which run over the
+core's height. The chip connects its grid to them. The lower straps belong to
+the block and are listed for reference. Positions are centre lines, and the
+other straps of each rail follow the first at the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - First VSS
+     - First VDD
+     - Pitch per rail (um)
+     - Straps per rail
+     - Extent
+   * - M9 (pins)
+     - vertical
+     - 1.600
+     - x 9.720
+     - x 12.320
+     - 10.800
+     - 21
+     - y 2.151 to 146.889
+   * - M8
+     - horizontal
+     - 0.288
+     - y 2.673
+     - y 3.057
+     - 2.700
+     - 54
+     - x 8.920 to 229.120
+   * - M7
+     - vertical landings
+     - 0.032
+     - 
+     - 
+     - one track every 1.920 um, x = 0.080 + 1.920 n
+     - 113 VSS and 114 VDD tracks
+     - under the M8 straps of their rail
+   * - M6
+     - horizontal
+     - 0.288
+     - y 2.673
+     - y 3.057
+     - 2.700
+     - 54
+     - the core's width
+   * - M5
+     - vertical
+     - 0.120
+     - x 4.620
+     - x 4.812
+     - 5.400, 2.160 over SRAMs, 1.080 over register files
+     - 89 VSS, 87 VDD
+     - the core's height
+   * - M1, M2
+     - rails
+     - 0.018
+     - 
+     - 
+     - each row
+     - 
+     - the rows
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -76,80 +313,407 @@ Clocks and resets
      - tester
      - test only
 
-The chip's clock trees end at the block's clock pins and should allow for
-the block's own insertion, from the pin to the register clock pins. The
-whole sign-off run of the final layout (run records, "Whole sign-off of the
-final layout, and a rebuild from a clean checkout") measured these mean
-arrivals at the registers in func mode:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``clk_bb``
-     - 230 ps
-     - 170 ps
-     - 137 ps
-   * - ``clk_dsm``
-     - 239 ps
-     - 177 ps
-     - 143 ps
-   * - ``clk_ring``
-     - 186 ps
-     - 141 ps
-     - 116 ps
-   * - ``scan_clk`` (shift)
-     - 301 ps
-     - 224 ps
-     - 181 ps
-
-The worst hold slack inside the block in the same run is +8.8 ps at FF, so a
-few picoseconds lost to the chip's clock uncertainty still leave it met.
-
 The 2:1 lock keeps the FIFO level steady. A drift of more than 16 words (about
 28 ns of phase) ends in an underflow or overflow, which stops the channel
 until software disables and enables it again.
 
-The resets are active low and may be asserted asynchronously. Each must last
-at least two cycles of its own clock, and its release is synchronized inside
-the block. A reset of any one domain disables both channels. After any reset
-software must wait for STATUS.BUSY to clear, then load or check the tables
-and enable the channels again.
+The chip's clock trees end at the block's clock pins. Behind each pin the
+block adds its own insertion: ``clk_bb`` and ``clk_dsm`` pass their clock
+controllers beside the pins, ``clk_ring`` passes the ring's clock mux, and
+``scan_clk`` reaches the fast trees through both controllers and the ring
+flops through the mux. The table gives the arrival at the register clock
+pins after the edge at the pin, in ps:
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-``test_mode`` is static: 0 in use, 1 in shift and capture. ``scan_en`` must
-change only while ``scan_clk`` is low, must fall at least one ``scan_clk``
-period before a capture request, and must rise only after both capture pulse
-pairs have ended. A capture request is one ``scan_clk`` pulse with
-``scan_en`` low; the block then gives two ``clk_bb`` pulses followed by two
-``clk_dsm`` pulses, at their functional periods, while ``clk_bb`` and
-``clk_dsm`` run. There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``,
-each within one clock domain. Every scan flop has only an inverting output,
-so every chain inverts at each stage; the stitched order is written by the
-layout flow beside the netlist.
+   * - Clock, mode
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_dsm``, func
+     - mean
+     - 251.7
+     - 186.9
+     - 151.0
+   * - 
+     - latest
+     - 279.3
+     - 207.0
+     - 167.2
+   * - 
+     - skew
+     - 10.7
+     - 8.2
+     - 8.1
+   * - ``clk_bb``, func
+     - mean
+     - 225.0
+     - 166.6
+     - 135.2
+   * - 
+     - latest
+     - 254.0
+     - 188.1
+     - 152.8
+   * - 
+     - skew
+     - 9.6
+     - 9.9
+     - 10.9
+   * - ``clk_ring``, func
+     - mean
+     - 191.6
+     - 146.2
+     - 121.0
+   * - 
+     - latest
+     - 212.9
+     - 161.5
+     - 133.6
+   * - 
+     - skew
+     - 23.5
+     - 15.0
+     - 10.8
+   * - ``scan_clk``, shift
+     - mean
+     - 321.4
+     - 241.7
+     - 196.4
+   * - 
+     - skew in the ``clk_bb`` and ``clk_dsm`` trees
+     - 9.6, 10.7
+     - not run
+     - 10.9, 8.1
+
+The mean is the sign-off command's mean arrival at the registers of each
+clock (its ``clocks`` check in the whole run of the closure record), from
+which the port budgets count. The latest arrival, at the last register or
+macro clock pin, and the skew over the registers come from ``make
+check-targets`` on the same layout, which times func at SS, TT and FF and
+shift at SS and FF, each corner in a session of its own, with the
+constraints' 5% derates. Capture mode gives the fast trees within 0.1 ps of
+func.
+
+Every domain hangs off one pin, so the chip's trees move all its registers
+together and leave the block's own hold untouched. The sign-off command's
+timing of this layout found a worst hold slack of +9.4 ps over all modes and
+corners, at FF, with the constraints' 8 ps of hold uncertainty already taken.
+That is the margin that the block keeps for itself; the chip needs to keep
+nothing inside it.
+
+The chip's trees do set the hold at the ports. The budgets count from the mean
+arrival at the block's registers, not from the pin, so the chip must keep the
+other end's clock within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - What the chip must keep
+   * - DFE inputs
+     - data changes no earlier than 50 ps after the mean ``clk_bb`` arrival
+   * - pulse outputs
+     - the serializer's edge no later than the mean ``clk_dsm`` arrival, so
+       that the outputs hold for 30 ps after it
+   * - ring inputs
+     - data changes no earlier than the mean ``clk_ring`` arrival
+       (``scan_clk`` in capture and shift)
+   * - ring outputs
+     - the receiver's edge no later than that mean arrival
+   * - ``scan_in``
+     - data changes no earlier than the mean ``scan_clk`` arrival
+   * - ``scan_out``
+     - the tester's edge no later than that mean arrival
+
+For example, at FF ``clk_dsm`` reaches the block's registers
+151.0 ps after the pin on average. The
+serializer's clock must therefore reach the serializer no later than that
+after ``clk_dsm`` reaches the block's pin, and the pulse outputs then change
+at least 30 ps after it. The sign-off command's ``slack`` check meets every
+port budget in every mode and corner with these bounds. In func the scan
+ports meet the functional clocks only through bounds without a hold check.
+
+Port budgets and constraints
+----------------------------
+
+Each mode has its own constraint file, which sources the clocks, the derates
+and the port budgets (``clocks.sdc``, ``derates.sdc``, ``ports.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Constraints
+     - Further exceptions
+   * - func
+     - 0, 0
+     - ``constraints/func.sdc``
+     - the crossings (``crossings.sdc``)
+   * - shift
+     - 1, 1
+     - ``constraints/shift.sdc``
+     - the controllers' capture handshake, the resets on ``scan_clk``
+   * - capture
+     - 1, 0
+     - ``constraints/capture.sdc``
+     - the crossings, and the ring crossings on ``scan_clk``
+
+The budgets are input and output delays in ps against the named clock,
+counted from its mean arrival at the block's registers (table of the section
+on clocks). Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive
+4 fF. The hand-off writes each mode's file with the budgets tied to the
+register nearest that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - capture
+     - shift
+   * - ``dfe_a_*``, ``dfe_b_*``
+     - ``clk_bb``, input 710 max, 50 min
+     - as func
+     - ``scan_clk``, input 5,000 max, 0 min
+   * - ``pulse_a``, ``pulse_b``
+     - ``clk_dsm``, output 400 max, -30 min
+     - as func
+     - ``scan_clk``, output 5,000 max, 0 min
+   * - ``ring_in*``, ``ring_in_valid``
+     - ``clk_ring``, input 5,000 max, 0 min
+     - ``scan_clk``, as func
+     - ``scan_clk``, as func
+   * - ``ring_out*``, ``ring_out_valid``
+     - ``clk_ring``, output 5,000 max, 0 min
+     - ``scan_clk``, as func
+     - ``scan_clk``, as func
+   * - ``scan_in``
+     - ``scan_clk``, input 5,000 max, 0 min, and 10 ns to the chain heads
+       on the functional clocks without a hold check
+     - as func
+     - ``scan_clk``, input 5,000 max, 0 min
+   * - ``scan_out``
+     - ``scan_clk``, output 5,000 max, 0 min, and 10 ns from the chain
+       tails on the functional clocks without a hold check
+     - as func
+     - ``scan_clk``, output 5,000 max, 0 min
+   * - ``scan_en``
+     - constant 0
+     - constant 0
+     - constant 1
+   * - ``test_mode``
+     - constant 0
+     - constant 1
+     - constant 1
+   * - ``rst_bb_n``, ``rst_dsm_n``, ``rst_ring_n``
+     - 888.9 to the reset synchronizer, no hold check
+     - as func
+     - 10,000, no hold check
+
+Read as times at the pins, a DFE input must arrive between 50 ps and 710 ps
+after the ``clk_bb`` edge reaches the block's registers. At SS that edge is
+there 225.0 ps after the pin on average, so the
+data must arrive no later than 935.0 ps after the ``clk_bb`` edge at
+the pin. At FF it must not change earlier than 185.2 ps after that
+edge.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the flops
+   * - func
+     - 0
+     - 0
+     - ``clk_dsm``, ``clk_bb``, ``clk_ring``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on every scan flop
+   * - capture
+     - 1
+     - 0
+     - two ``clk_bb`` pulses, then two ``clk_dsm`` pulses, per request, and
+       ``scan_clk`` on the ring flops
+
+``test_mode`` is static: 0 in use, 1 for the whole test. In func
+``scan_clk`` clocks only the capture request flop, which it clears, and the
+controllers' ``scan_en`` latches, so it may run or stay low. A test runs in
+this order:
+
+1. ``scan_clk`` is held low from one period before the start. With
+   ``scan_en``, ``scan_clk`` and ``clk_ring`` low, ``test_mode`` rises,
+   because the ring's clock mux has no glitch guard. The functional clocks
+   stop at the flops within one cycle.
+2. With ``scan_clk`` low, ``scan_en`` rises, one ``scan_clk`` period after
+   ``test_mode``. The controller simulation (``make check-occ``) judges this
+   entry and found every pulse before it full. Raising both signals
+   together was tried outside the check and can cut a functional high phase
+   to about 106 ps at FF, which is no runt but no full pulse either.
+3. Shift: each ``scan_clk`` pulse moves every chain by one flop, and 716
+   pulses fill the longest chain.
+4. With ``scan_clk`` low, ``scan_en`` falls, at least one ``scan_clk`` period
+   before the capture request.
+5. Capture request: one ``scan_clk`` pulse with ``scan_en`` low (every such
+   pulse while ``test_mode`` is 1 is a request). The ring flops capture on
+   this pulse itself. The ``clk_bb`` controller then gives two ``clk_bb``
+   pulses and the ``clk_dsm`` controller two ``clk_dsm`` pulses after them,
+   at their functional periods. Both pairs have ended 20 ns after the
+   request, so requests are at least 20 ns apart.
+6. With ``scan_clk`` low, ``scan_en`` rises, only after both pairs have ended.
+   The controller and scan simulations raise it six ``scan_clk`` periods
+   (60 ns) after the request pulse.
+7. Shift out, and in the next pattern, as in step 3. Steps 4 to 7 repeat.
+8. To leave the test, ``test_mode`` falls no earlier than 20 ns after the
+   last request, with ``scan_en``, ``scan_clk`` and ``clk_ring`` low. All
+   three resets are then applied together and the tables loaded again,
+   because every flop holds test data and the table macros are clocked
+   while shifting. This holds after a capture sequence without shifts as
+   well.
+
+``scan_en`` changes only while ``scan_clk`` is low. ``clk_bb`` and
+``clk_dsm`` keep running at their functional periods through the whole test,
+as in the simulations, because the controllers' own flops run on them and
+the capture pairs are cut from them. A reset asserted in capture mode is
+taken at the capture pulses of its domain, so it must be held over a whole
+request (two requests for ``rst_ring_n``).
+
+Scan chains
+-----------
+
+Every flop except the controllers' own is a scan flop, and each of the 16
+chains stays within one domain. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. The lengths and domains are read from the stitching table
+that the layout flow writes beside the netlist, and a trace of the final
+netlist from each ``scan_in`` to its ``scan_out`` finds the same flops in the
+same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 4, 5, 6, 9
+     - ``clk_bb``
+     - 716
+   * - 3
+     - ``clk_ring``
+     - 698
+   * - 0, 1, 7, 10, 11, 13, 14, 15
+     - ``clk_dsm``
+     - 665
+   * - 2, 8, 12
+     - ``clk_dsm``
+     - 664
+
+That is 2,864 ``clk_bb``, 698 ``clk_ring`` and 7,312 ``clk_dsm`` flops, and
+the longest chain is 7.8% longer than the shortest. Every scan flop has only
+an inverting output, so every stage inverts, and the inverters that the
+layout added on the chains come in pairs. A bit therefore leaves a chain of
+665 flops inverted and one of 664, 698 or 716 flops as it entered.
+
+Resets
+------
+
+The resets ``rst_bb_n``, ``rst_dsm_n`` and ``rst_ring_n`` are active low and
+may be asserted and released asynchronously. Each is synchronized into its
+own domain by two flops and used as a synchronous reset, so its clock must run
+while it is asserted, and it must last at least two cycles of that clock. A
+shorter one may be missed. The constraints bound each reset pin to its
+synchronizer and check no hold, so the chip needs no timing on the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_ring_n``
+     - All registers return to their reset values, both channels are
+       disabled and every crossing is cleared. A ring node then discards
+       ``ring_in`` until it has seen one idle cycle of ``ring_in_valid``.
+   * - ``rst_bb_n``
+     - Both channels are disabled and every crossing is cleared. The other
+       ring registers keep their values.
+   * - ``rst_dsm_n``
+     - As ``rst_bb_n``. The pulse outputs read 0000 from the third
+       ``clk_dsm`` edge after ``rst_dsm_n`` falls.
+
+A reset of any one domain disables both channels, however short it is
+compared with the other clocks. STATUS.BUSY reads 1 until the reset hub
+releases, and ENABLE writes are ignored meanwhile. The tables keep their
+contents through every reset.
+
+Software start-up
+-----------------
+
+The tables come up with unknown contents. After any reset software waits for
+STATUS.BUSY to clear. Before the first enable it loads the quarter-wave sine
+table (256 rows), the band plans it needs and, for playback, the playback
+table, and then enables the channels. Table writes and reads of the playback
+and sine tables are refused while the channel is enabled. A band plan holds
+the NCO word, phase offset, gain and the notch coefficient ``a`` for the same
+offset, computed as the specification describes.
 
 Power
 -----
 
-The block is fed over its M9 straps. The static drop limit of the
-specification is 3% of the supply per rail, and the drops of the block and
-of the chip grid above it add. We give the block half of it: its own drop,
-fed at its M9 straps with 3 mW for each of the 14 SRAMs as the specification
-counts, must stay within 1.5% of the supply, which leaves 1.5% for the chip's
-grid and bumps down to the block's straps. The run records give the block's
-measured drop.
+The block is fed over its M9 straps at 0.7 V. The static drop limit of the
+specification is 3% of the supply per rail, and the drops of the block and of
+the chip grid above it add. We give the block half of it: its own drop, fed at
+its M9 straps with 3 mW for each of the 14 macros as the specification counts,
+must stay within 1.5% of the supply, which leaves 1.5% for the chip's grid and
+bumps down to the block's straps. The plan's estimate is 89 mA on each rail
+(14 macros at 3 mW and about 20 mW of logic).
 
-Software
---------
+The power and the static drop of this layout come from the sign-off
+command's power run at TT on the testbench's workload run: both channels on
+the DFE inputs with random samples of up to 28,672 (0.875 of full scale) at
+unity gain, channel A at +100 MHz and channel B at -150 MHz, for 20,000
+samples. The run adds the macros' own Liberty power to the specification's
+3 mW for each. Both figures are estimates, because they rest on the macros'
+typical-only views and on the specification's 3 mW per SRAM.
 
-The tables come up with unknown contents. Before the first enable, software
-loads the quarter-wave sine table (256 rows), the band plans it needs and,
-for playback, the playback table. Table writes and reads of the playback and
-sine tables are refused while the channel is enabled. A band plan holds the
-NCO word, phase offset, gain and the notch coefficient ``a`` for the same
-offset, computed as the specification describes.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at TT on the workload run (estimate)
+     - 93.6 mW, of which 68.6 mW in the 14 macros, 5.5 mW in the clock
+       trees and 1.9 mW of leakage
+   * - Energy over the workload run, 124.2 us
+     - 11.6 uJ
+   * - Worst static drop per rail, fed at the M9 straps (estimate)
+     - 1.01% of 0.7 V (7.1 mV), against the block's share of 1.5%
+
+These come from the whole sign-off run of the closure record (its ``power``
+and ``ir`` checks). The activity comes from a run without cell delays, so
+glitch power is left out.
+
+Not checked
+-----------
+
+- No chip-level timing was run. The figures are the block's own, from its
+  pins, and the chip's trees, the DFE, the serializer, the ring master and
+  the tester were not timed with it.
+- The SRAM and register file views are typical only. Every corner times them
+  with a 10% derate, and their power and drop are estimates.
+- The timing views model func mode only. Shift and capture reach the chip as
+  constraints, not as views.
+- The latest arrivals and the skews come from the project's timing target
+  script, not from the sign-off command, which reports the means.
+- Power and drop rest on one workload.
+- DRC runs on a sample of the block's windows (72 of 360 in each draw), not
+  on all of them, and the empty macro cells of the GDS hold no layout to
+  check.
+- Only the R0 placement of the block was checked against the track grids.
