@@ -234,7 +234,10 @@ Not run or not checked
 The ``lock`` check had nothing to compare in the clone, which has no locked
 copy beside it; in the working tree, whose signoff folder the clone
 reproduces, it passed. DRC ran on the command's draw of windows, not on the
-whole die. The controller check probes five registers of each tree, and its
+whole die. The RTL check leaves 1,449 of its 34,179 compare points (bits of
+the alignment stage's partial sums among them) to 20,000 random cycles
+rather than a proof; the equivalence check of the same netlist is a full
+proof. The controller check probes five registers of each tree, and its
 cell models run without timing checks. The capture run tests a clk_dsm reset
 in test mode only; the rules for the other two resets there are derived, not
 run.

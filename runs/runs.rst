@@ -162,3 +162,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 77,520, 57.0%
+   * - :doc:`r09-release-1.0`
+     - f9e50e5 (build of the closure run)
+     - sign-off, release bars: SIGNOFF PASS
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,520, 57.0%
