@@ -113,13 +113,14 @@ Sign-off
 
 The sign-off command took 18 minutes of the run (``signoff run
 signoff/rueda_dtx.toml``, default jobs) and ended SIGNOFF PASS, with nothing
-on the pending list:
+on the pending list. The line of the ``lock`` check, not
+applicable in a clone that has no locked copy beside it, is left out of the
+excerpt:
 
 .. code-block:: text
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 38 s
     PASS  size         2 of 2 items passed, 54 s

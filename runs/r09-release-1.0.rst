@@ -19,12 +19,13 @@ Release run
 
 ``signoff run signoff/rueda_dtx.toml --release --out build/signoff-release``
 on that build took 20 minutes and ended SIGNOFF PASS, with the release flag
-set in its report and no check left out:
+set in its report and no check left out. The line of the ``lock`` check, not
+applicable in a clone that has no locked copy beside it, is left out of the
+excerpt:
 
 .. code-block:: text
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 37 s
