@@ -807,7 +807,8 @@ Routing layers
 Signals route on M2 to M7. Every third M7 track, counting from the first track
 of the die's M7 grid (pitch 64 nm, vertical), is reserved for the chip's clock
 and bus routes. The floorplan blocks each with an obstruction one wire wide
-(32 nm) over the whole die height, 1,229 of the 3,686 tracks. M8 and M9 carry
+(32 nm) over the whole die height, 1,242 of the 3,726 tracks of the
+238.464 um die. M8 and M9 carry
 only power.
 
 Power grid
@@ -858,7 +859,8 @@ through a sixth of the area. The macro grids therefore halve the M5 pitch
 over the SRAMs and quarter it over the register files. With M6 and M8 every
 5.4 um the drop still gathered in the M5 to M6 vias over the register files
 (1.67% in sign-off's power run, which adds the macros' own Liberty power to
-the 3 mW each), so M6 and M8 run every 2.7 um, which gave 1.03%. M6 and M8 both run
+the 3 mW each), so M6 and M8 run every 2.7 um, which gave 1.03% (1.01% on the final
+layout). M6 and M8 both run
 east-west, so they meet only through M7 landings of one track, on the first
 free track of every tenth group of three, with three V6 and three V7 cuts
 each.
