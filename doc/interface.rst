@@ -147,7 +147,7 @@ that writing performs an action and reading returns 0.
      - CTRL
      - rw
      - 0
-     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP
+     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable)
    * - 0x01
      - PLAN_INDEX
      - rw
@@ -272,6 +272,12 @@ Outcomes when requests meet
      - FCW, PHASE and GAIN change from one sample to the next, and the notch from the matching modulator step; no sample is lost or repeated.
    * - ENABLE written while BUSY (reset hub busy or a start in progress)
      - Ignored; CTRL keeps its old value.
+   * - CTRL written while BUSY with a new INVERT
+     - Ignored as a whole; INVERT and the polarity in force keep their values.
+   * - CTRL written with ENABLE = 1 and a new INVERT to a disabled channel
+     - The channel starts with the new polarity.
+   * - INVERT changed while the channel is enabled (running, starting after BUSY has cleared, or stopped by an underflow or overflow)
+     - Stored, and CTRL reads the new value at once. The pulse outputs keep the polarity in force until the channel is disabled and enabled again.
    * - STATUS_CLEAR in the same cycle as a new error or a counted drop
      - The new error wins: the sticky bit stays set, or the counter reads 1.
    * - Register write and read of one address in one packet
@@ -290,9 +296,9 @@ Reset of one domain alone
    * - Reset
      - Effect
    * - ``rst_ring_n``
-     - All registers return to their reset values, both channels are disabled, every crossing is cleared in all three domains, the tables keep their contents.
+     - All registers return to their reset values (INVERT to 0), both channels are disabled, every crossing is cleared in all three domains, the tables keep their contents.
    * - ``rst_bb_n``
-     - Both channels are disabled (CTRL.ENABLE reads 0), every crossing is cleared in all three domains, STATUS.BUSY is 1 until the hub releases. Other ring registers keep their values.
+     - Both channels are disabled (CTRL.ENABLE reads 0), every crossing is cleared in all three domains, STATUS.BUSY is 1 until the hub releases. Other ring registers keep their values, INVERT among them, and the next enable uses it.
    * - ``rst_dsm_n``
      - As ``rst_bb_n``. The pulse outputs read 0000 from the third clk_dsm edge after ``rst_dsm_n`` falls, because the reset passes a two-flop synchronizer and the outputs are registered.
 

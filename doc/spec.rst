@@ -394,6 +394,55 @@ Bit 0 is sent first, so the serial order is I, Q, -I, -Q
 pulse outputs are 0000, a value that a running channel never produces. The
 outputs are registered at the east edge.
 
+Output polarity
+---------------
+
+Release 1.1 adds an output polarity to each channel, INVERT (``CTRL[3]``).
+The path from a channel's pulse outputs to its antenna (serializer, PA driver
+and a differential pair on the board) may invert the signal, and the array's
+phase calibration corrects that per channel. While a channel runs with INVERT
+in force at 1, each of its four pulse bits is the complement of the bit that
+INVERT at 0 gives for the same input::
+
+    pulse_X[3:0] = {bq(m), bi(m), ~bq(m), ~bi(m)}
+
+This is the word of the previous section with its two halves exchanged, and
+the RF output is negated. With INVERT at 0 the block behaves exactly as
+release 1.0, bit for bit.
+
+INVERT never acts on an idle channel. In every state in which release 1.0
+holds a channel's outputs at 0000 (disabled, starting, stopped by an
+underflow or overflow, in or after a reset of any domain) they read 0000
+whatever INVERT holds, because an inverted idle word would drive the PA.
+
+INVERT takes effect at the next enable, as the other settings do. The ring
+node stores it with the rest of CTRL, and clk_dsm copies it into the
+channel's polarity in force in the cycle in which the channel's synchronized
+ENABLE rises. The polarity in force then holds until the channel is enabled
+again, so a running stream never changes polarity. For example:
+
+* a CTRL write of 0x09 to a disabled channel starts it inverted;
+* a CTRL write of 0x09 to a channel that runs with INVERT at 0 stores
+  INVERT, which reads back as 1 at once, but the outputs stay as they are
+  until the channel has been disabled and enabled again;
+* a CTRL write while BUSY is ignored as a whole, INVERT included;
+* plan switches, STATUS_CLEAR, table commands and a stop by an underflow or
+  overflow leave both INVERT and the polarity in force unchanged.
+
+INVERT crosses from clk_ring to clk_dsm as held data. A CTRL write changes
+INVERT no later than it raises ENABLE, and ENABLE reaches clk_dsm through a
+two-flop synchronizer, so INVERT has been stable for at least one clk_dsm
+cycle when it is taken. The next CTRL write comes in a new packet, at least
+three clk_ring cycles (30 ns) later, and a start keeps BUSY set until well
+after clk_dsm has taken it.
+
+A ring reset returns INVERT to 0. A clk_bb or clk_dsm reset leaves it
+unchanged, as it leaves the other ring registers, so the next enable uses the
+stored value. The polarity in force is cleared by the clk_dsm reset and while
+the reset hub is busy, which cannot be seen at the outputs because the
+channel is then disabled. Both registers are scan flops on chains of their
+own domains, and the resets that end a scan test return INVERT to 0.
+
 Band plans
 ----------
 
@@ -621,6 +670,45 @@ needs a reason from a sign-off report, a review finding or a failing test,
 named in its commit message. One change followed, for the review finding D4:
 ``INTERP_TAPS`` went from 31 to 23 (commit 25b0e9d), as the size section
 explains.
+
+Release 1.1
+===========
+
+Release 1.1 adds the output polarity of the section of that name as a
+functional ECO on the routed database of release 1.0, which stays buildable
+exactly as released. ``rtl/``, ``constraints/`` and ``flow/`` keep release
+1.0. The RTL change and the testbench change are patches in ``eco/`` that
+make applies to a copy under ``build/eco/src``, and that copy, synthesized
+with the frozen settings, is the reference for equivalence. The ECO stage
+adds the cells that the change needs to the 1.0 database, in gaps opened by
+removing fillers near their loads, hangs the new flops on a leaf of their
+domain's tree and on a scan chain of their domain, routes incrementally and
+refills the rows. Release 1.1 has its own sign-off configuration,
+``rueda_dtx-polarity``, with the same limits as 1.0 and a frozen table on the
+1.0 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Change
+   * - ``u_chan_X.u_node.invert``
+     - clk_ring
+     - new: INVERT, written with the rest of CTRL while not BUSY, reset by
+       the ring reset
+   * - ``u_chan_X.u_node.ring_out``
+     - clk_ring
+     - a read of CTRL returns INVERT in bit 3
+   * - ``u_chan_X.u_dsm_ctrl.run_invert``
+     - clk_dsm
+     - new: the polarity in force, loaded from INVERT when the synchronized
+       ENABLE is 1 and ``run`` is still 0, cleared by the clk_dsm reset and
+       the hub's hold
+   * - ``u_chan_X.u_out.pulse``
+     - clk_dsm
+     - the two halves of the word are exchanged while ``run_invert`` is 1;
+       the idle word stays 0000
 
 Implementation plan
 ===================
