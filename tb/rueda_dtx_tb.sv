@@ -2086,6 +2086,17 @@ module rueda_dtx_tb;
       end
     endtask
 
+    // A register write in test mode, one byte per request
+    task capture_write(int node, logic [7:0] address, logic [7:0] values [$]);
+      capture_ring_queue.push_back({1'b1, ring_header(node, 1'b0, values.size())});
+      capture_ring_queue.push_back({1'b1, address});
+      foreach (values[k])
+        capture_ring_queue.push_back({1'b1, values[k]});
+      capture_ring_queue.push_back(9'h000);
+      while (capture_ring_queue.size() > 0)
+        capture_request();
+    endtask
+
     task capture_expect_status(int ch, logic [7:0] mask, logic [7:0] value, string context_text);
       logic [7:0] values [$];
       for (int poll = 0; poll < CAPTURE_STATUS_POLLS; poll++) begin
@@ -2157,14 +2168,16 @@ module rueda_dtx_tb;
 
     // Replays a session on a copy of the handed-over model, with `extra` steps made after
     // test_mode rose and `taken` samples written before the clk_bb gate closed. The stream may end
-    // in 0000 from the first or the second pulse of a request, and stays 0000 after that.
-    task capture_fit(int ch, int extra, int taken, output int matched, output int end_request,
+    // in 0000 from the first or the second pulse of a request, and stays 0000 after that. From
+    // request free_from on, if given, the words are not compared and the stream only has to end.
+    task capture_fit(int ch, int extra, int taken, int free_from, output int matched, output int end_request,
                      output int end_pulse, output int held_words, output string message);
       dtx_channel_model model;
       int pushed;
       int previous;
       int first;
       int last;
+      int last_live;
       int window [$];
       int expected_1;
       int expected_2;
@@ -2207,6 +2220,21 @@ module rueda_dtx_tb;
         window.delete();
         for (int k = first; k < last; k++)
           window.push_back(capture_trace[ch][k]);
+
+        // The request of the last word that is not 0000 ends the stream
+        if (!ended && free_from >= 0 && request >= free_from) begin
+          last_live = first - 1;
+          for (int k = first; k < capture_trace[ch].size(); k++)
+            if (capture_trace[ch][k] != 0)
+              last_live = k;
+          end_request = request;
+          while (end_request + 1 < capture_marks[ch].size() && capture_marks[ch][end_request + 1] <= last_live + 1)
+            end_request++;
+          if (last_live + 1 >= capture_trace[ch].size())
+            end_request = -1;
+          matched = capture_marks[ch].size();
+          break;
+        end
         if (ended) begin
           foreach (window[k]) begin
             if (window[k] != 0) begin
@@ -2250,8 +2278,10 @@ module rueda_dtx_tb;
 
     // Searches the steps made after test_mode rose and the samples taken before the gate closed.
     // Exactly one step count must fit; the sample count must be unique whenever held words were
-    // compared. The stream must end at end_at, or at some request for CAPTURE_MUST_END.
-    task check_capture_session(int ch, int end_at, int min_held, string context_text);
+    // compared. The stream must end at end_at, or at some request for CAPTURE_MUST_END. With
+    // free_from given it must end at a request from free_from to end_by.
+    task check_capture_session(int ch, int end_at, int min_held, string context_text, int free_from = -1,
+                               int end_by = -1);
       int centre;
       int fits;
       int fit_extra;
@@ -2287,7 +2317,7 @@ module rueda_dtx_tb;
         for (int taken = centre - CAPTURE_TAKEN_SPAN; taken <= centre + CAPTURE_TAKEN_SPAN; taken++) begin
           if (taken < handover_sample[ch])
             continue;
-          capture_fit(ch, extra, taken, matched, end_request, end_pulse, held_words, message);
+          capture_fit(ch, extra, taken, free_from, matched, end_request, end_pulse, held_words, message);
           if (message == "") begin
             fits++;
             extra_fits = 1'b1;
@@ -2326,10 +2356,93 @@ module rueda_dtx_tb;
         check(fit_end == end_at && fit_pulse == 1,
               $sformatf("channel %s %s: the pulse stream ended at request %0d, pulse %0d; expected request %0d, pulse 1",
                         channel_name(ch), context_text, fit_end, fit_pulse, end_at));
+      if (free_from >= 0 && fit_end >= 0)
+        check(fit_end >= free_from && fit_end <= end_by,
+              $sformatf("channel %s %s: the pulse stream ended at request %0d, expected from request %0d to %0d",
+                        channel_name(ch), context_text, fit_end, free_from, end_by));
       $display("INFO channel %s %s: %0d requests, %0d steps after test_mode rose, %s, %0d held words compared, end at request %0d pulse %0d",
                channel_name(ch), context_text, capture_marks[ch].size(), fit_extra,
                fits > 1 ? "samples taken before it not seen" : $sformatf("%0d samples taken before it (%0d from its clk_bb cycle)", fit_taken, fit_taken - centre),
                fit_held, fit_end, fit_pulse);
+    endtask
+
+    // One domain's reset taken in test mode while both channels run. rst_dsm_n is held over three
+    // requests and rst_ring_n over two. rst_bb_n is held until STATUS has shown BUSY and an ENABLE
+    // write has been ignored. The hub has disabled both channels by then, so the pulses must have
+    // stopped before its release.
+    task capture_reset(int domain);
+      logic [7:0] values [$];
+      logic [7:0] settings [2][$];
+      logic [7:0] expected;
+      string name;
+      string context_text;
+      int reset_request;
+      int end_by;
+      name = domain == DOMAIN_BB ? "rst_bb_n" : domain == DOMAIN_DSM ? "rst_dsm_n" : "rst_ring_n";
+      context_text = {"after ", name, " in test mode"};
+      write_regs(0, REG_PB_START_LO, '{8'h5A, 8'h01, 8'hC3, 8'h02});
+      write_regs(1, REG_PB_START_LO, '{8'h3C, 8'h03, 8'h81, 8'h00});
+      start_channel(0, PLAN_0, SOURCE_DFE);
+      start_channel(1, PLAN_0_TURNED, SOURCE_DFE);
+      wait_both(600);
+      for (int ch = 0; ch < 2; ch++)
+        read_regs(ch, REG_CTRL, 8, settings[ch]);
+
+      enter_capture();
+      capture_read(0, REG_ACTIVE_PLAN, 1, values);
+      check(values[0] === 8'(PLAN_0), $sformatf("channel A ACTIVE_PLAN reads %h in test mode", values[0]));
+      reset_request = capture_marks[0].size();
+      drive_reset(domain, 1'b0);
+      case (domain)
+        DOMAIN_DSM:
+          repeat (3)
+            capture_request();
+        DOMAIN_RING:
+          repeat (2)
+            capture_request();
+        default: begin
+          capture_request();
+          for (int ch = 0; ch < 2; ch++) begin
+            capture_expect_status(ch, 8'b0100_0001, 8'b0100_0000, "while rst_bb_n is held in test mode");
+            capture_read(ch, REG_CTRL, 1, values);
+            check(values[0] === 8'h00, $sformatf("channel %s CTRL reads %h while rst_bb_n is held in test mode", channel_name(ch), values[0]));
+          end
+          capture_write(0, REG_CTRL, '{8'h01});
+          capture_read(0, REG_CTRL, 1, values);
+          check(values[0] === 8'h00, $sformatf("channel A CTRL reads %h after an ENABLE write while BUSY in test mode", values[0]));
+        end
+      endcase
+      end_by = capture_marks[0].size() - 1;
+      drive_reset(domain, 1'b1);
+
+      // The nodes take a ring reset at the next two requests and then wait for an idle cycle.
+      // ENABLE is cleared at the first of them, so the pulses have stopped by the end of the first read.
+      if (domain == DOMAIN_RING) begin
+        repeat (3)
+          capture_request();
+        capture_read(0, REG_PLAN_INDEX, 1, values);
+        check(values[0] === 8'h00, $sformatf("channel A PLAN_INDEX reads %h %s", values[0], context_text));
+        end_by = capture_marks[0].size() - 1;
+      end
+
+      for (int ch = 0; ch < 2; ch++)
+        capture_expect_status(ch, 8'b0100_0001, 8'b0000_0000, context_text);
+      for (int ch = 0; ch < 2; ch++) begin
+        capture_read(ch, REG_CTRL, 8, values);
+        foreach (values[k]) begin
+          expected = domain == DOMAIN_RING ? 8'h00 : k == 0 ? settings[ch][k] & 8'hFE : settings[ch][k];
+          check(values[k] === expected, $sformatf("channel %s %s: register %h = %h, expected %h",
+                                                  channel_name(ch), context_text, 8'(k), values[k], expected));
+        end
+      end
+      leave_capture();
+      for (int ch = 0; ch < 2; ch++) begin
+        if (domain == DOMAIN_DSM)
+          check_capture_session(ch, reset_request + 1, 0, {"in the session with ", name});
+        else
+          check_capture_session(ch, CAPTURE_MUST_END, 0, {"in the session with ", name}, reset_request, end_by);
+      end
+      reset_after_test({context_text, " and the resets that follow"});
     endtask
 
     // After test mode the block is used again only after all three resets and a table load
@@ -2360,7 +2473,6 @@ module rueda_dtx_tb;
     task test_capture();
       logic [7:0] values [$];
       int quiet;
-      int reset_request;
       load_plans();
       load_sine_rows(offset_zero_rows);
       dfe_mode[0] = DFE_FULL;
@@ -2388,29 +2500,11 @@ module rueda_dtx_tb;
         check_capture_session(ch, CAPTURE_MUST_END, CAPTURE_MIN_HELD, "in the first capture session");
 
       reset_after_test("after the resets that follow test mode");
-      start_channel(0, PLAN_0, SOURCE_DFE);
-      start_channel(1, PLAN_0_TURNED, SOURCE_DFE);
-      wait_both(600);
 
-      // The first requests after those resets, then rst_dsm_n taken in test mode
-      enter_capture();
-      capture_read(0, REG_ACTIVE_PLAN, 1, values);
-      check(values[0] === 8'(PLAN_0), $sformatf("channel A ACTIVE_PLAN reads %h in test mode", values[0]));
-      reset_request = capture_marks[0].size();
-      drive_reset(DOMAIN_DSM, 1'b0);
-      repeat (3)
-        capture_request();
-      drive_reset(DOMAIN_DSM, 1'b1);
-      for (int ch = 0; ch < 2; ch++) begin
-        capture_expect_status(ch, 8'b0100_0001, 8'b0000_0000, "after rst_dsm_n in test mode");
-        capture_read(ch, REG_CTRL, 1, values);
-        check(values[0] === 8'h00, $sformatf("channel %s CTRL reads %h after rst_dsm_n in test mode", channel_name(ch), values[0]));
-      end
-      leave_capture();
-      for (int ch = 0; ch < 2; ch++)
-        check_capture_session(ch, reset_request + 1, 0, "in the second capture session");
-
-      reset_after_test("after rst_dsm_n in test mode and the resets that follow");
+      // Each domain's reset alone in test mode, each session followed by the resets of a scan test
+      capture_reset(DOMAIN_DSM);
+      capture_reset(DOMAIN_BB);
+      capture_reset(DOMAIN_RING);
       start_channel(0, PLAN_0, SOURCE_DFE);
       start_channel(1, PLAN_0_TURNED, SOURCE_DFE);
       wait_both(600);
