@@ -5,7 +5,14 @@ The plan was read against the requirements before design work, and the
 findings R1 onwards came from that reading. Each finding comes with the case
 that fails, and the table keeps the fix and the test or run that now covers
 it. A second reading of the plan added the cases C1 to C4, and a reading of
-the finished block, its tests and its documents added D1 to D7. Where a test
+the finished block, its tests and its documents added D1 to D7. The output
+polarity of release 1.1 was read against the requirements and the
+specification before its RTL patch was written, and that reading added E1 to
+E4. It also worked through the idle word in every held state, each domain's
+reset alone with INVERT at 1, writes racing a start, plan switches, capture
+requests on an inverted channel and the state after a scan test, and found
+no other fault. That reading ran no simulation; E1 rests on a two-flop
+timing run. Where a test
 is named it is a run of the top-level testbench (``+test=NAME``) or an
 analysis of the reference model (``model/NAME.py``); the results are in the
 run records and in the model document.
@@ -217,4 +224,58 @@ run records and in the model document.
      - A solver query over all partial values (no input found for bits 0,
        9 and 14, inputs found at once for bits 15 and 16) and a count over
        every low half of the sum (run records, "Closure run").
-
+   * - E1
+     - The first plan took INVERT straight from ``u_node.invert`` on clk_ring
+       into the polarity in force on clk_dsm, at the rise of the
+       synchronized ENABLE. The released constraints bound ring data only
+       towards clk_bb, and ring signals into clk_dsm only at synchronizer
+       first stages, so the path is timed as if the clocks were synchronous:
+       the clk_ring edge at 40,000 ps against the clk_dsm edge at
+       40,000.5 ps. A two-flop path with no wire missed setup by 121 ps at
+       SS in func, and the crossing analysis would find an unlisted
+       crossing.
+     - high
+     - INVERT travels with the start. clk_bb takes it from the ring node
+       where it takes SOURCE and LOOP (``u_bb_ctrl.load_invert``), and
+       clk_dsm loads ``run_invert`` from it with both coefficient sets. Both
+       steps fall under the released crossing constraints. No copy in the
+       band-plan unit is needed, because CTRL writes are ignored while the
+       start is in flight.
+     - Sign-off ``slack`` in func and capture at SS and FF, and sign-off
+       ``crossings``, on the ECO layout; bench run ``polarity`` (a start
+       with 0x09 against the model).
+   * - E2
+     - The ECO puts ``u_node.invert`` and ``u_bb_ctrl.load_invert`` on scan
+       chains. If either closed a chain, ``scan_out`` would take crossing
+       data with no qualifier and the crossing analysis would fail, as in
+       D6. The chain-end rule of the layout check takes its names from the
+       released flow settings, which match neither register.
+     - medium
+     - The ECO splices every new flop into the middle of a chain of its own
+       domain, never at its end, and the layout check of the ECO layout
+       adds the new launching registers to the chain-end rule.
+     - ``scripts/check_layout.py`` on the ECO layout; scan shift simulation
+       of the ECO netlist; sign-off ``crossings``.
+   * - E3
+     - Release 1.0 stored CTRL bits 2 to 0 only: a write of 0x0B enabled the
+       channel and read back 0x03. Software that sets bit 3 starts the
+       channel inverted on 1.1, so "behaves exactly as 1.0" holds only for
+       software that writes 0 there.
+     - low
+     - The interface states that CTRL bits 7 to 4 read 0 and ignore
+       writes, and the release 1.1 section names bit 3 as the one change
+       that 1.0 software can see.
+     - Bench run ``polarity``: CTRL writes with spare bits set read back
+       with bits 7 to 4 clear and the outputs at 0000 while disabled.
+   * - E4
+     - A channel started with 0x09 and then written 0x01 after BUSY has
+       cleared reads CTRL = 0x01 while its outputs stay inverted. No
+       register shows the polarity in force.
+     - low
+     - The interface states that CTRL bit 3 is the setting for the next
+       enable, that the polarity in force cannot be read, and that software
+       keeps its own record. A status bit was not added, to keep the ECO
+       to what the requirement asks.
+     - Bench run ``polarity``: a start with 0x09, then 0x01 after BUSY
+       clears; CTRL reads 0x01 and the pulses stay inverted until the
+       disable.

@@ -147,7 +147,7 @@ that writing performs an action and reading returns 0.
      - CTRL
      - rw
      - 0
-     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable)
+     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable); bits 7 to 4 read 0 and ignore writes
    * - 0x01
      - PLAN_INDEX
      - rw
@@ -238,6 +238,10 @@ that writing performs an action and reading returns 0.
      - r
      - 0
      - the 64-bit plan word in force, byte 0x28 holds bits [7:0]
+
+CTRL reads back the INVERT that the next enable will use. The polarity in
+force cannot be read, so software that changes INVERT while a channel runs
+keeps its own record until it enables the channel again.
 
 Address bits above the table's size are ignored: the sine table uses
 ``[7:0]`` and the band-plan table ``[6:0]``.

@@ -416,10 +416,12 @@ underflow or overflow, in or after a reset of any domain) they read 0000
 whatever INVERT holds, because an inverted idle word would drive the PA.
 
 INVERT takes effect at the next enable, as the other settings do. The ring
-node stores it with the rest of CTRL, and clk_dsm copies it into the
-channel's polarity in force in the cycle in which the channel's synchronized
-ENABLE rises. The polarity in force then holds until the channel is enabled
-again, so a running stream never changes polarity. For example:
+node stores it with the rest of CTRL. At a start, clk_bb takes it from the
+node together with the start command, as it takes SOURCE and LOOP, and holds
+it beside the start's notch coefficients. clk_dsm copies it into the
+channel's polarity in force when it loads both coefficient sets, before the
+first sample reaches the FIFO. The polarity in force then holds until the
+next start, so a running stream never changes polarity. For example:
 
 * a CTRL write of 0x09 to a disabled channel starts it inverted;
 * a CTRL write of 0x09 to a channel that runs with INVERT at 0 stores
@@ -429,12 +431,12 @@ again, so a running stream never changes polarity. For example:
 * plan switches, STATUS_CLEAR, table commands and a stop by an underflow or
   overflow leave both INVERT and the polarity in force unchanged.
 
-INVERT crosses from clk_ring to clk_dsm as held data. A CTRL write changes
-INVERT no later than it raises ENABLE, and ENABLE reaches clk_dsm through a
-two-flop synchronizer, so INVERT has been stable for at least one clk_dsm
-cycle when it is taken. The next CTRL write comes in a new packet, at least
-three clk_ring cycles (30 ns) later, and a start keeps BUSY set until well
-after clk_dsm has taken it.
+INVERT crosses the domains by the start's own handshakes, so it needs no
+path and no constraint of its own. CTRL writes are ignored while BUSY, and a
+start keeps BUSY set from the cycle after the enabling write until its
+acknowledgement, so INVERT is held while clk_bb takes it. clk_bb changes its
+copy only at the next start, which waits for clk_dsm's acknowledgement of the
+load, so the copy is held while clk_dsm takes it.
 
 A ring reset returns INVERT to 0. A clk_bb or clk_dsm reset leaves it
 unchanged, as it leaves the other ring registers, so the next enable uses the
@@ -687,6 +689,11 @@ refills the rows. Release 1.1 has its own sign-off configuration,
 ``rueda_dtx-polarity``, with the same limits as 1.0 and a frozen table on the
 1.0 database.
 
+CTRL bit 3 is the one change that release 1.0 software can see. On 1.0 it
+was not stored and read 0, so software written for 1.0 must write 0 to it.
+The chains that hold the new flops grow by one flop each, so scan patterns
+of 1.0 do not apply to 1.1.
+
 .. list-table::
    :header-rows: 1
 
@@ -700,11 +707,15 @@ refills the rows. Release 1.1 has its own sign-off configuration,
    * - ``u_chan_X.u_node.ring_out``
      - clk_ring
      - a read of CTRL returns INVERT in bit 3
+   * - ``u_chan_X.u_bb_ctrl.load_invert``
+     - clk_bb
+     - new: INVERT taken with a start command, where SOURCE and LOOP are
+       taken, cleared by the clk_bb reset and the hub's hold
    * - ``u_chan_X.u_dsm_ctrl.run_invert``
      - clk_dsm
-     - new: the polarity in force, loaded from INVERT when the synchronized
-       ENABLE is 1 and ``run`` is still 0, cleared by the clk_dsm reset and
-       the hub's hold
+     - new: the polarity in force, loaded from ``load_invert`` with both
+       coefficient sets at a start, cleared by the clk_dsm reset and the
+       hub's hold
    * - ``u_chan_X.u_out.pulse``
      - clk_dsm
      - the two halves of the word are exchanged while ``run_invert`` is 1;
