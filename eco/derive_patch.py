@@ -240,69 +240,108 @@ class Netlist:
                 stack.extend((n, False) for n in self.gate(net)[1].values() if n not in done)
         return order
 
-    def simulate(self, roots):
+    def simulate(self, roots, leaf_function=None):
+        leaf_function = leaf_function or leaf_values
         values = {}
         for net in self.order(roots):
             leaf = self.leaf(net)
             if leaf is not None:
-                values[net] = leaf_values(leaf)
+                values[net] = leaf_function(leaf)
             else:
                 tree, inputs = self.gate(net)
                 values[net] = evaluate(tree, {p: values[n] for p, n in inputs.items()})
         return values
 
 
-def leaf_values(leaf):
+def leaf_values(leaf, salt=0):
     if leaf[0] == "const":
         return np.full(WORDS, ALL_ONES if leaf[1] == "1" else 0, dtype=np.uint64)
-    seed = zlib.crc32(repr(leaf).encode())
+    seed = zlib.crc32(repr(leaf).encode()) ^ salt
     return np.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=np.uint64)
 
 
-# Proof of a candidate
+def leaf_symbol(leaf):
+    return "l" + format(zlib.crc32(repr(leaf).encode()), "x")
 
-def prove_equal(old, old_net, new, new_net, complement, timeout):
-    lines, names = [], {}
 
-    def define(netlist, net, tag):
-        key = (tag, net)
-        if key in names:
-            return names[key]
-        leaf = netlist.leaf(net)
+# Proofs over the cones of both netlists
+
+class Cones:
+    def __init__(self, timeout):
+        self.timeout = timeout
+        self.lines = []
+        self.names = {}
+        self.leaves = {}
+
+    def define(self, netlist, net, tag):
         for item in netlist.order([net]):
-            k = (tag, item)
-            if k in names:
+            key = (tag, item)
+            if key in self.names:
                 continue
-            item_leaf = netlist.leaf(item)
-            if item_leaf is not None:
-                symbol = "l" + format(zlib.crc32(repr(item_leaf).encode()), "x")
-                if item_leaf[0] == "const":
-                    symbol = "true" if item_leaf[1] == "1" else "false"
-                elif symbol not in declared:
-                    declared.add(symbol)
-                    lines.append(f"(declare-const {symbol} Bool)")
-                names[k] = symbol
+            leaf = netlist.leaf(item)
+            if leaf is not None:
+                if leaf[0] == "const":
+                    symbol = "true" if leaf[1] == "1" else "false"
+                else:
+                    symbol = leaf_symbol(leaf)
+                    if symbol not in self.leaves:
+                        self.leaves[symbol] = leaf
+                        self.lines.append(f"(declare-const {symbol} Bool)")
             else:
                 tree, inputs = netlist.gate(item)
-                symbol = f"{tag}{len(names)}"
-                body = smt(tree, {p: names[(tag, n)] for p, n in inputs.items()})
-                lines.append(f"(define-fun {symbol} () Bool {body})")
-                names[k] = symbol
-        del leaf
-        return names[key]
+                symbol = f"{tag}{len(self.names)}"
+                body = smt(tree, {p: self.names[(tag, n)] for p, n in inputs.items()})
+                self.lines.append(f"(define-fun {symbol} () Bool {body})")
+            self.names[key] = symbol
+        return self.names[(tag, net)]
 
-    declared = set()
-    a = define(old, old_net, "o")
-    b = define(new, new_net, "n")
+    def unsat(self, condition):
+        script = self.lines + [f"(assert {condition})", "(check-sat)"]
+        try:
+            result = subprocess.run(["z3", "-in", f"-T:{self.timeout}"], input="\n".join(script),
+                                    capture_output=True, text=True, timeout=self.timeout + 10)
+        except subprocess.TimeoutExpired:
+            return False
+        return result.stdout.strip() == "unsat"
+
+    def models(self, condition, count):
+        """Up to count assignments of the leaves under which condition holds."""
+        symbols = sorted(self.leaves)
+        process = subprocess.Popen(["z3", "-in", f"-T:{self.timeout}"], stdin=subprocess.PIPE,
+                                   stdout=subprocess.PIPE, text=True)
+        process.stdin.write("\n".join(self.lines + [f"(assert {condition})"]) + "\n")
+        found = []
+        for _ in range(count):
+            process.stdin.write("(check-sat)\n")
+            process.stdin.flush()
+            if process.stdout.readline().strip() != "sat":
+                break
+            process.stdin.write(f"(get-value ({' '.join(symbols)}))\n")
+            process.stdin.flush()
+            text, depth = "", 0
+            while True:
+                line = process.stdout.readline()
+                if not line:
+                    break
+                text += line
+                depth += line.count("(") - line.count(")")
+                if depth <= 0 and text.strip():
+                    break
+            model = dict(re.findall(r"\((l[0-9a-f]+) (true|false)\)", text))
+            found.append({self.leaves[k]: v == "true" for k, v in model.items()})
+            literals = [k if v == "true" else f"(not {k})" for k, v in model.items()]
+            process.stdin.write(f"(assert (not (and {' '.join(literals)})))\n")
+        process.stdin.close()
+        process.wait()
+        return found
+
+
+def prove_equal(old, old_net, new, new_net, complement, timeout):
+    cones = Cones(timeout)
+    a = cones.define(old, old_net, "o")
+    b = cones.define(new, new_net, "n")
     relation = f"(= {a} (not {b}))" if complement else f"(= {a} {b})"
-    lines.append(f"(assert (not {relation}))")
-    lines.append("(check-sat)")
-    try:
-        result = subprocess.run(["z3", "-in", f"-T:{timeout}"], input="\n".join(lines),
-                                capture_output=True, text=True, timeout=timeout + 10)
-    except subprocess.TimeoutExpired:
-        return False
-    return result.stdout.strip() == "unsat"
+    return cones.unsat(f"(not {relation})")
 
 
 # Patch
@@ -441,18 +480,132 @@ def main():
             if pin != "CLK" and pin not in OUTPUT_PINS:
                 entries[name]["pins"][pin] = layout_net(net)
 
+    # A changed register whose new next state differs from the old one by a
+    # term of one new register gets that term alone: the old D net, a gate and
+    # an AND of the new register with one routed net.
+    old_nets = [n for n in by_value.values()]
+    old_names = [n for n, _ in old_nets]
+    old_matrix = np.stack([old_values[n] for n in old_names])
+    terms = {}
+
+    def gate(master, pins, output="Y"):
+        out = new_net()
+        patch["cells"].append({"name": fresh(""), "master": master, "pins": {**pins, output: out}})
+        return out
+
+    def literal(net, positive):
+        if positive:
+            return net
+        if ("inv", net) not in terms:
+            terms[("inv", net)] = gate("INVx1_ASAP7_75t_R", {"A": net})
+        return terms[("inv", net)]
+
+    def decompose(name, pin, net):
+        d_old = old.instances[name][1][pin]
+        cones = Cones(args.timeout)
+        a = cones.define(old, d_old, "o")
+        b = cones.define(new, net, "n")
+        registers = [leaf for leaf in cones.leaves.values() if leaf[0] == "seq" and leaf[1] in added]
+        if len(registers) != 1:
+            return None
+        register = registers[0]
+        if cones.unsat(f"(and {a} (not {b}))"):
+            form, difference = "or", f"(and {b} (not {a}))"
+        elif cones.unsat(f"(and {b} (not {a}))"):
+            form, difference = "and", f"(and {a} (not {b}))"
+        else:
+            form, difference = "xor", f"(xor {a} {b})"
+        models = cones.models(difference, 64)
+        polarity = {m.get(register) for m in models}
+        if not models or len(polarity) != 1 or None in polarity:
+            return None
+        positive = polarity.pop()
+
+        def model_leaf(leaf):
+            word = int(leaf_values(leaf, salt=0x5A5A)[0])
+            for index, model in enumerate(models):
+                if leaf in model:
+                    word = (word & ~(1 << index)) | (int(model[leaf]) << index)
+            return np.array([word], dtype=np.uint64)
+
+        on_models = old.simulate(old_names, model_leaf)
+        mask = np.uint64((1 << len(models)) - 1) if len(models) < 64 else ALL_ONES
+        y_random = leaf_values(register) if positive else ~leaf_values(register)
+        a_random, b_random = old_values[d_old], new_values[net]
+        if form == "xor":
+            wanted = a_random ^ b_random
+            fits = np.all((old_matrix & y_random) == wanted, axis=1)
+        elif form == "or":
+            fits = ~np.any(old_matrix & y_random & ~b_random, axis=1)
+        else:
+            fits = ~np.any(old_matrix & y_random & b_random, axis=1)
+        covered = np.array([(on_models[n][0] & mask) == mask for n in old_names])
+        chosen = np.nonzero(fits & covered)[0]
+        weight = np.array([int(np.unpackbits(old_matrix[i].view(np.uint8)).sum()) for i in chosen])
+        y_symbol = leaf_symbol(register) if positive else f"(not {leaf_symbol(register)})"
+        candidates = [(old_names[i],) for i in chosen[np.argsort(weight, kind="stable")][:20]]
+        if form == "or" and not candidates:
+            # Up to three routed nets, each covering the difference, chosen so
+            # that together they let nothing through that the new D lacks.
+            pool = np.nonzero(covered)[0]
+            pool_values = old_matrix[pool]
+
+            def count(words):
+                return np.unpackbits(words.view(np.uint8), axis=-1).sum(axis=-1)
+
+            order = np.argsort(count(pool_values), kind="stable")
+            for first in order:
+                residue = pool_values[first] & y_random & ~b_random
+                following = count(pool_values & residue)
+                for second in np.argsort(following, kind="stable")[:3]:
+                    rest = residue & pool_values[second]
+                    if not rest.any():
+                        candidates.append((old_names[pool[first]], old_names[pool[second]]))
+                        continue
+                    third = np.nonzero(count(pool_values & rest) == 0)[0]
+                    if len(third):
+                        best = third[np.argmin(count(pool_values[third]))]
+                        candidates.append(tuple(old_names[pool[i]] for i in (first, second, best)))
+                if len(candidates) >= 40:
+                    break
+        for inputs in candidates[:40]:
+            factors = " ".join(cones.define(old, x, "o") for x in inputs)
+            term = f"(and {factors} {y_symbol})"
+            result = {"or": f"(or {a} {term})", "and": f"(and {a} (not {term}))", "xor": f"(xor {a} {term})"}[form]
+            if not cones.unsat(f"(not (= {b} {result}))"):
+                proofs["refused"] += 1
+                continue
+            proofs["proved"] += 1
+            register_net = mapped[new.instances[register[1]][1][register[2]]]
+            key = ("and", inputs, register_net, positive)
+            if key not in terms:
+                pins = {pin: x for pin, x in zip("ABC", inputs)}
+                pins["ABCD"[len(inputs)]] = literal(register_net, positive)
+                terms[key] = gate(f"AND{len(pins)}x{'2' if len(pins) == 2 else '1'}_ASAP7_75t_R", pins)
+            if form == "or":
+                return gate("OR2x2_ASAP7_75t_R", {"A": d_old, "B": terms[key]})
+            if form == "xor":
+                return gate("XOR2x2_ASAP7_75t_R", {"A": d_old, "B": terms[key]})
+            return gate("AND2x2_ASAP7_75t_R", {"A": d_old, "B": literal(terms[key], False)})
+        return None
+
+    decomposed = 0
     for name in changed:
         old_pins = old.instances[name][1]
         for pin, net in new.instances[name][1].items():
             if pin == "CLK" or pin in OUTPUT_PINS:
                 continue
-            target = layout_net(net)
+            target = decompose(name, pin, net)
+            if target is not None:
+                decomposed += 1
+            else:
+                target = layout_net(net)
             if target == old_pins.get(pin):
                 sys.exit(f"derive_patch: {name}/{pin} is listed as changed but is unchanged")
             patch["moves"].append({"inst": name, "pin": pin, "net": target})
 
     # Every reader of a new register must lie in the patch
-    copied_names = set(copied)
+    copied_names = {new.driver[n][0] for n in new.order(roots) if new.leaf(n) is None}
     for name in added:
         for pin, net in new.instances[name][1].items():
             if pin in OUTPUT_PINS:
@@ -495,6 +648,7 @@ def main():
     gates = len(patch["cells"]) - len(added)
     print(f"ECO patch: {len(added)} new registers, {len(changed)} changed, {gates} gates added, "
           f"{len(patch['moves'])} pins moved, {len(removed)} gates swept, "
+          f"{decomposed} changed by a single term, "
           f"{proofs['proved']} nets proved equal, {proofs['refused']} candidates refused")
     for name in added:
         print(f"  new register {name}, clocked like {entries[name]['clock_like']}")
