@@ -280,7 +280,7 @@ Outcomes when requests meet
      - Ignored as a whole; INVERT and the polarity in force keep their values.
    * - CTRL written with ENABLE = 1 and a new INVERT to a disabled channel
      - The channel starts with the new polarity.
-   * - INVERT changed while the channel is enabled (running, starting after BUSY has cleared, or stopped by an underflow or overflow)
+   * - INVERT changed while the channel is enabled (running, or stopped by an underflow or overflow)
      - Stored, and CTRL reads the new value at once. The pulse outputs keep the polarity in force until the channel is disabled and enabled again.
    * - STATUS_CLEAR in the same cycle as a new error or a counted drop
      - The new error wins: the sticky bit stays set, or the counter reads 1.

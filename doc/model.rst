@@ -133,6 +133,13 @@ agree in every one of their 6,000 nibbles. To see the check fail, we changed
 Both 31-tap runs then fail (4,236 nibbles differ from step 258 on), and the
 19-tap runs, which do not use that row, still pass.
 
+In release 1.1 both models carry INVERT, taken at the start and kept through
+plan switches, and the test patch of that release runs every legal tap count
+for each polarity. All 28 runs agree in every one of their 6,000 nibbles, and
+the model gives 0000 when no step is ready in either polarity. A copy of the
+SystemVerilog model that ignores INVERT fails every inverted run (6,000
+nibbles differ from step 0).
+
 Results
 -------
 
