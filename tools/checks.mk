@@ -32,9 +32,12 @@ check-occ: $(CHECK_SIM_INPUTS) scripts/write_sdf.tcl tests/occ/occ_setup.py test
 check-scan: $(CHECK_SIM_INPUTS) tests/scan/scan_setup.py tests/scan/scan_tb.sv
 	SCAN_WORK=$(CHECKS_DIR)/scan tools/sim_scan.sh $(SCAN_NETLIST)
 
-# Unknown values after reset, RTL in four states
-check-xprop: tests/xprop/xprop_tb.sv
-	XPROP_WORK=$(CHECKS_DIR)/xprop tools/sim_xprop.sh
+# Unknown values after reset, RTL in four states. XPROP_RTL may name RTL
+# files that take the place of those of the same name in design.json.
+XPROP_RTL ?=
+
+check-xprop: tests/xprop/xprop_tb.sv $(XPROP_RTL)
+	XPROP_WORK=$(CHECKS_DIR)/xprop tools/sim_xprop.sh $(XPROP_RTL)
 
 # Timing targets on the layout with clock trees
 check-targets: scripts/targets_timing.tcl
