@@ -22,6 +22,7 @@ export PNR_DIR PNR_SDC
 export PNR_NETLIST = $(NETLIST)
 
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: all ci ci-place ci-signoff ci-equiv floorplan pdn scan-swap global-place scan-stitch place \
         cts global-route route eco final gds check-layout layout-image signoff-early \
@@ -125,7 +126,8 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # then the floorplan and scan targets, sign-off's early checks on the stitched
 # design and the equivalence of its netlist with the RTL. Mutants and coverage
 # joined once the bench passed and the RTL was frozen; the mutants take about
-# 16 minutes of the run.
+# 16 minutes of the run. The polarity ECO adds the design and bench checks of
+# its patched copy.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
@@ -137,13 +139,14 @@ ci-place: $(PNR_DIR)/5_scan_stitch.odb scripts/check_layout.py
 ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
 
-ci: ci-signoff ci-place ci-equiv
+ci: ci-signoff ci-place ci-equiv ci-polarity
 
 # Sign-off
 # signoff-layout runs the layout and timing groups alone, which takes a
 # fraction of the memory of a whole run. signoff builds everything to GDS,
 # then runs the whole sign-off, the project's own checks and the floorplan and
-# scan targets on the final layout, and fails if any of them failed.
+# scan targets on the final layout, then the same on the polarity ECO, and
+# fails if any of them failed.
 LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
 signoff-layout: $(PNR_DIR)/final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout
@@ -153,6 +156,7 @@ signoff: $(PNR_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(CHECK_LAYOUT) $(PNR_DIR)/final.def || status=1; \
+	$(MAKE) signoff-polarity || status=1; \
 	exit $$status
 
 clean-pnr:
