@@ -169,4 +169,4 @@ for {set round 1} {1} {incr round} {
 }
 puts "ECO: $swapped threshold swaps of new cells for setup, $buffered hold buffers"
 write_net_list 3_repair $touched
-report_eco_slack "ECO after repair"
+report_eco_slack ECO
