@@ -159,6 +159,11 @@ signoff: $(PNR_DIR)/final.gds
 	$(MAKE) signoff-polarity || status=1; \
 	exit $$status
 
+# Model analyses outside CI
+.PHONY: model-analysis
+model-analysis:
+	$(PYTHON) model/rounding_bits.py
+
 clean-pnr:
 	rm -f $(PNR_DIR)/[0-9]*_*.odb $(PNR_DIR)/[0-9]*_*.def $(PNR_DIR)/[0-9]*_*.log \
 	  $(PNR_DIR)/[0-9]*_*.v $(PNR_DIR)/[0-9]*_*.txt $(PNR_DIR)/[0-9]*_*.tsv $(PNR_DIR)/[0-9]*_*.png \
