@@ -221,9 +221,10 @@ run records and in the model document.
        which equals ``S[39:16] + S[15]`` because the constant has zeros in
        bits 0 to 14. No bit below 15 of ``S`` reaches the output or its
        saturation, whatever the inputs.
-     - A solver query over all partial values (no input found for bits 0,
-       9 and 14, inputs found at once for bits 15 and 16) and a count over
-       every low half of the sum (run records, "Closure run").
+     - ``model/rounding_bits.py`` (``make model-analysis``): an exhaustive
+       count over every low half of the sum against the upper parts at
+       which the rounding and the saturation can differ. No fault of bits 0
+       to 14 changes the output, and every fault of bits 15 and 16 does.
    * - E1
      - The first plan took INVERT straight from ``u_node.invert`` on clk_ring
        into the polarity in force on clk_dsm, at the rise of the

@@ -81,7 +81,9 @@ for bits 15 and 16, which shows that the query can succeed. A count over all
 786,432 combinations of the sum's low 16 bits with the three kinds of change
 gave no difference for bit 9 and 524,288 for bit 15. The query was a script
 outside the repository, because it copies the RTL's widths rather than
-reading them.
+reading them. The count has since been committed as ``model/rounding_bits.py``,
+with its widths and rounding taken from the specification (run record
+"Release 1.1"); the solver query was not kept.
 
 Layout
 ------
