@@ -440,7 +440,9 @@ def main():
                 else:
                     sys.exit(f"derive_patch: register output {name}/{pin} not in the layout")
             elif leaf[0] == "port" and net in old.ports:
-                mapped[net] = net
+                # Inputs reach the logic through the layout's port buffers.
+                buffered = by_value.get(leaf_values(leaf).tobytes())
+                mapped[net] = buffered[0] if buffered else net
             else:
                 sys.exit(f"derive_patch: {leaf} has no counterpart in the layout")
             return mapped[net]
