@@ -130,11 +130,16 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_PNR_DIR=$(ECO_PNR_DIR) 
   SCAN_NETLIST=$(ECO_PNR_DIR)/final.v TARGETS_DEF=$(ECO_PNR_DIR)/final.def \
   TARGETS_SPEF=$(ECO_PNR_DIR)/final.spef XPROP_RTL="$$($(ECO_RTL_LIST) $(ECO_SRC)/design.json)"
 
+# The chain-end rule also takes the ECO's own crossing launches, which the
+# frozen flow settings do not name.
+ECO_CROSSING_LAUNCH ?= (^|[./])(u_node[./]invert|u_bb_ctrl[./]load_invert)([^A-Za-z0-9_]|$$)
+
 eco-checks: $(ECO_PNR_DIR)/final.odb $(ECO_COPY)
 	mkdir -p $(ECO_CHECKS_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_SETTINGS) || status=1; \
-	$(CHECK_LAYOUT) $(ECO_PNR_DIR)/final.def > $(ECO_CHECKS_DIR)/layout.log 2>&1 || status=1; \
+	$(CHECK_LAYOUT:--def=--crossing-launch '$(ECO_CROSSING_LAUNCH)' --def) $(ECO_PNR_DIR)/final.def \
+	  > $(ECO_CHECKS_DIR)/layout.log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN)' $(ECO_CHECKS_DIR)/layout.log; tail -1 $(ECO_CHECKS_DIR)/layout.log; \
 	exit $$status
 

@@ -184,9 +184,13 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--crossing-launch", action="append", default=[],
+                        help="more registers that launch crossings, as a regular expression")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    for pattern in arguments.crossing_launch:
+        settings["crossing_launch"] = f"(?:{settings['crossing_launch']})|(?:{pattern})"
     flavours = settings["flavours"].split()
     lefs = [settings["tech_lef"]]
     lefs += [os.path.join(settings["platform_dir"], "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
