@@ -120,3 +120,27 @@ reason = "the last flop of each chain drives scan_out, which carries chain data 
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_chan_*.u_node.invert*", "u_chan_*.u_bb_ctrl.load_invert*", "u_chan_*.u_dsm_ctrl.run_invert*"]
+reason = "the six new flops (INVERT, clk_bb's copy of it and the polarity in force, per channel) are new sinks on leaf clock nets of their own domains; no tree cell is added, moved or resized"
+
+# The netlist patch adds 49 cells (6 flops and 43 gates) and removes none,
+# and the repair adds a few hold buffers. Fillers are not counted.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 130
