@@ -126,8 +126,8 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # then the floorplan and scan targets, sign-off's early checks on the stitched
 # design and the equivalence of its netlist with the RTL. Mutants and coverage
 # joined once the bench passed and the RTL was frozen; the mutants take about
-# 16 minutes of the run. The polarity ECO adds the design and bench checks of
-# its patched copy.
+# 16 minutes of the run. The polarity ECO adds the same groups on its patched
+# copy.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci

@@ -150,8 +150,9 @@ signoff-polarity: $(ECO_PNR_DIR)/final.gds $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# CI: sign-off's checks of the patched design and bench
-ECO_CI_GROUPS ?= design,bench
+# CI: sign-off's checks of the patched design and bench, with coverage and
+# mutants as for 1.0, about four minutes in all
+ECO_CI_GROUPS ?= lock,design,bench,coverage,mutants
 ci-polarity: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_GROUPS) --out build/signoff-ci-polarity
 
