@@ -13,3 +13,17 @@ rueda_dtx,setup_slack_ns,0.022422
 rueda_dtx,synth_cells,72343
 rueda_dtx,timed_endpoints,68041
 rueda_dtx,wire_length_um,375451
+rueda_dtx-polarity,bench_samples_per_kcycle,1000
+rueda_dtx-polarity,cell_area_um2,11646.9
+rueda_dtx-polarity,core_area_um2,33260.1
+rueda_dtx-polarity,die_area_um2,35540.7
+rueda_dtx-polarity,excepted_endpoints,2630
+rueda_dtx-polarity,exceptions,32
+rueda_dtx-polarity,hold_slack_ns,0.009432
+rueda_dtx-polarity,max_delays_ns,12.6667
+rueda_dtx-polarity,period_ns,0.8889
+rueda_dtx-polarity,power_mw,93.6072
+rueda_dtx-polarity,setup_slack_ns,0.022414
+rueda_dtx-polarity,synth_cells,71561
+rueda_dtx-polarity,timed_endpoints,68077
+rueda_dtx-polarity,wire_length_um,376891
