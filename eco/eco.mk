@@ -9,7 +9,7 @@ ECO_PATCHES ?= eco/rtl.patch eco/test.patch
 ECO_CONFIG ?= signoff/rueda_dtx_polarity.toml
 
 .PHONY: eco-force eco-src eco-synth eco-patch eco-edit eco-route eco-repair eco-layout eco-gds eco-checks \
-        eco-handoff signoff-polarity ci-polarity
+        eco-handoff eco-faults signoff-polarity ci-polarity
 
 # Patched copy
 # The patches go onto a fresh copy of the committed sources in a staging
@@ -143,11 +143,23 @@ eco-checks: $(ECO_PNR_DIR)/final.odb $(ECO_COPY)
 	grep -E '^(FAIL|OPEN)' $(ECO_CHECKS_DIR)/layout.log; tail -1 $(ECO_CHECKS_DIR)/layout.log; \
 	exit $$status
 
+# Faulty patches that the polarity run must catch: INVERT applied to the idle
+# word, and INVERT taking effect in the middle of a stream
+ECO_FAULTS ?= tests/cases/polarity_idle_inverted.patch tests/cases/polarity_mid_stream.patch
+
+eco-faults: $(ECO_PATCHES) $(ECO_FAULTS) tests/cases/expect_bench_fail.sh
+	status=0; \
+	for fault in $(ECO_FAULTS); do \
+	  tests/cases/expect_bench_fail.sh $$fault polarity $(ECO_CHECKS_DIR)/faults/$$(basename $$fault .patch) || status=1; \
+	done; \
+	exit $$status
+
 # Sign-off of the ECO
 signoff-polarity: $(ECO_PNR_DIR)/final.gds $(ECO_SRC)/design.json
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-faults || status=1; \
 	exit $$status
 
 # CI: sign-off's checks of the patched design and bench, with coverage and
