@@ -9,7 +9,7 @@ ECO_PATCHES ?= eco/rtl.patch eco/test.patch
 ECO_CONFIG ?= signoff/rueda_dtx_polarity.toml
 
 .PHONY: eco-force eco-src eco-synth eco-patch eco-edit eco-route eco-repair eco-layout eco-gds eco-checks \
-        eco-handoff eco-faults signoff-polarity ci-polarity
+        eco-handoff eco-faults eco-image signoff-polarity ci-polarity
 
 # Patched copy
 # The patches go onto a fresh copy of the committed sources in a staging
@@ -122,6 +122,11 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.odb flow/merge_gds.py flow/settin
 	tail -1 $(ECO_PNR_DIR)/final_gds.log
 
 eco-gds: $(ECO_PNR_DIR)/final.gds
+
+# Picture of the ECO for the README: its cells and nets over 1.0's routing
+eco-image: $(ECO_PNR_DIR)/final.odb eco/image.py flow/image.py flow/settings.tcl
+	$(PYTHON_KLAYOUT) eco/image.py --settings flow/settings.tcl --width $(IMAGE_WIDTH) \
+	  --start $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.png
 
 # Project checks on the ECO layout
 # The same recipes as for 1.0, pointed at the ECO's netlist, DEF and
