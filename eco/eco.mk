@@ -168,8 +168,9 @@ signoff-polarity: $(ECO_PNR_DIR)/final.gds $(ECO_SRC)/design.json
 	exit $$status
 
 # CI: sign-off's checks of the patched design and bench, with coverage and
-# mutants as for 1.0, about four minutes in all
-ECO_CI_GROUPS ?= lock,design,bench,coverage,mutants
+# mutants as for 1.0, and the two faults of the configuration planted in the
+# patched copy
+ECO_CI_GROUPS ?= lock,design,bench,coverage,mutants,faults
 ci-polarity: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_GROUPS) --out build/signoff-ci-polarity
 

@@ -116,6 +116,17 @@ to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "the last flop of each chain drives scan_out, which carries chain data only in shift; in func and capture the port is not read"
 
+# Faults of the change that the polarity run must catch, planted in the
+# patched copy: INVERT applied to the idle word, and INVERT taken from the
+# ring node so that a write acts in the middle of a stream
+[[fault]]
+patch = "tests/cases/polarity_idle_inverted.patch"
+fails = "bench:run/test=polarity"
+
+[[fault]]
+patch = "tests/cases/polarity_mid_stream.patch"
+fails = "bench:run/test=polarity"
+
 # Changes against the 1.0 layout
 [frozen]
 start = "build/pnr/final.def"

@@ -29,7 +29,8 @@ for file in eco/rtl.patch eco/test.patch; do
     patch -d "$work/clean" -p1 --batch --forward --fuzz=0 --quiet < "$file" || fail "$file does not apply"
 done
 cp -r "$work/clean" "$work/faulty"
-patch -d "$work/faulty" -p1 --batch --forward --fuzz=0 --quiet < "$fault" || fail "the fault does not apply"
+# The fault names its files under build/eco/src, as sign-off plants it at the project's root
+patch -d "$work/faulty" -p4 --batch --forward --fuzz=0 --quiet < "$fault" || fail "the fault does not apply"
 
 # A run that ends without a verdict is neither
 verdict() {
