@@ -13,6 +13,52 @@ The figures below are those of the routed layout of release 1.0, built by
 "Closure run" and "Release 1.0"). Pins, straps and tracks are read from its
 DEF and the technology LEF.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the output polarity INVERT (``CTRL[3]``) as an ECO on the
+routed database of 1.0, and everything below holds for both releases unless
+this section says otherwise. The outline, pins, pin order, supply straps, M7
+reservation and the placement of every 1.0 cell are those of 1.0, as the
+sign-off configuration ``rueda_dtx-polarity`` checks against 1.0's DEF. The
+ECO adds 50 cells (six flops, 43 gates and one hold buffer) in gaps opened by
+removing fillers, and routes 113 nets again. ``make handoff`` writes the
+views of both releases, 1.1's into ``build/eco/handoff``, and reads each set
+back; the figures in this section come from that run on the build of commit
+a98ecd9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - Software
+     - CTRL bit 3 is INVERT. Software written for 1.0 must write 0 to it.
+       The polarity in force cannot be read back.
+   * - Scan chains
+     - chains 3 (``clk_ring``), 4 (``clk_bb``) and 12 (``clk_dsm``) each
+       take two more flops in their middle, so 1.0's scan patterns do not
+       apply; chain ends and domains are unchanged
+   * - Clock trees
+     - the six new flops hang on existing leaves; at SS the ``clk_dsm``
+       insertion goes from 279.3 to 282.6 ps and its skew from 10.7 to
+       13.9 ps, and ``clk_bb`` is unchanged
+   * - Timing
+     - worst setup +22.4 ps and worst hold +9.4 ps, as in 1.0
+   * - Timing views
+     - the same ports and arcs as 1.0; the minimum clk_ring period at SS
+       goes from 1,538 to 1,698 ps (FF 897 to 967 ps), against the 10 ns
+       of the specification, and the clock-to-output of ``scan_out[0]``
+       from clk_dsm at SS from 507 to 517 ps; the other figures that the
+       read-back prints are 1.0's
+   * - Constraints
+     - the committed constraints are 1.0's. The written SDC refers the
+       pulse output budgets to the clk_dsm register whose clock arrival is
+       nearest its tree's mean, and the six new sinks make that another
+       register in 1.1, so 1.1's SDC goes with 1.1's netlist only
+   * - Abstract
+     - 1.1's LEF is the same file as 1.0's
+
 Views
 -----
 

@@ -171,3 +171,30 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 77,520, 57.0%
+   * - :doc:`r10-release-1.1-polarity-eco`
+     - b803b57 (release 1.1 ECO on the 1.0 database, clean clone)
+     - ECO stages to GDS
+     - +16.6 / +66.8
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 77,570, 57.1%
+   * - :doc:`r10-release-1.1-polarity-eco`
+     - a98ecd9 (rebuilt from a clean clone)
+     - sign-off of rueda_dtx-polarity, whole: SIGNOFF PASS
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,570, 57.1%
+   * - :doc:`r10-release-1.1-polarity-eco`
+     - a98ecd9 (build of the row above)
+     - sign-off of rueda_dtx-polarity, release bars: SIGNOFF PASS
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,570, 57.1%
