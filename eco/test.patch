@@ -220,7 +220,7 @@ diff -ruN a/tb/dtx_model_pkg.sv b/tb/dtx_model_pkg.sv
 diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
 --- a/tb/rueda_dtx_tb.sv
 +++ b/tb/rueda_dtx_tb.sv
-@@ -249,6 +249,7 @@
+@@ -264,6 +264,7 @@
    int segment_count [2] = '{0, 0};
  
    logic [63:0] segment_plan [2];
@@ -228,7 +228,7 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
    int segment_source [2] = '{SOURCE_DFE, SOURCE_DFE};
    int start_cycle [2] = '{0, 0};
    int enable_cycle [2] = '{0, 0};
-@@ -902,10 +903,21 @@
+@@ -916,10 +917,21 @@
        end
        ok = 1'b1;
        ended_early = decided < START_COMPARE_STEPS;
@@ -252,7 +252,7 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
      // The switch sample t is searched in a window after the PLAN_SWITCH write
      task find_switch(int ch, inout dtx_channel_model model, inout int next_sample, inout int step, output bit ok);
        dtx_channel_model trial;
-@@ -1005,7 +1017,7 @@
+@@ -1019,7 +1031,7 @@
        live_overloads[ch] = 0;
        switch_count[ch] = 0;
        base = template_model[ch].copy();
@@ -261,7 +261,7 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
        next_sample = 0;
        step = 0;
        if (segment_source[ch] == SOURCE_PLAYBACK) begin
-@@ -1096,6 +1108,7 @@
+@@ -1110,6 +1122,7 @@
          fail($sformatf("channel %s: scoreboard did not finish", channel_name(ch)));
      endtask
  
@@ -269,7 +269,7 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
      task start_channel(int ch, int plan_index, int source, bit loop = 1'b0, int first_word = 0, int last_word = 0);
        wait_channel_idle(ch);
        wait_not_busy(ch);
-@@ -1111,7 +1124,8 @@
+@@ -1125,7 +1138,8 @@
        playback_end[ch] = last_word;
        playback_loop[ch] = loop;
        segment_count[ch]++;
@@ -279,7 +279,7 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
        ring_align();
        enable_cycle[ch] = bb_cycle();
        monitor_timer[ch] = 0;
-@@ -2511,6 +2525,221 @@
+@@ -2527,6 +2541,221 @@
        stop_both();
      endtask
  
@@ -346,9 +346,9 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
 +        monitor_state[ch] = MON_STOP;
 +      end
 +      if (by_overflow)
-+        dsm_stretch_ps = 444;
++        dsm_stretch_ps = dsm_slow_stretch_ps;
 +      else
-+        bb_stretch_ps = 445;
++        bb_stretch_ps = bb_slow_stretch_ps;
 +      repeat (150) @(posedge clk_bb);
 +      dsm_stretch_ps = 0;
 +      bb_stretch_ps = 0;
@@ -501,7 +501,7 @@ diff -ruN a/tb/rueda_dtx_tb.sv b/tb/rueda_dtx_tb.sv
      task finish_run();
        for (int ch = 0; ch < 2; ch++) begin
          if (segment_busy[ch] || segment_pending[ch])
-@@ -2674,6 +2903,7 @@
+@@ -2716,6 +2945,7 @@
        "fifo": bench.test_fifo();
        "tables": bench.test_tables();
        "capture": bench.test_capture();

@@ -53,10 +53,9 @@ module rueda_dtx_tb;
   localparam int PLAN_COUNT = 10;
   localparam int PLAN_LAST = 127;
 
-  // Half periods in ps. The two clk_dsm phases differ by 1 ps to make its period 889 ps.
-  localparam int DSM_HIGH_PS = 444;
-  localparam int DSM_LOW_PS = 445;
-  localparam int BB_HALF_PS = 889;
+  // Clocks in ps. clk_dsm takes its period from +period_ns, else 889 ps, and clk_bb runs at
+  // exactly twice that period.
+  localparam int DEFAULT_DSM_PERIOD_PS = 889;
   localparam int BB_OFFSET_PS = 300;
   localparam int RING_HALF_PS = 5000;
   localparam int SCAN_HALF_PS = 5000;
@@ -68,7 +67,7 @@ module rueda_dtx_tb;
   localparam int MIN_DECISION_STEPS = 64;
   localparam int START_TIMEOUT = 4000;
   localparam int STOP_TIMEOUT = 1500;
-  localparam int DSM_RESET_LATENCY = 4;
+  localparam int DSM_RESET_EDGES = 3;
   localparam int WORKLOAD_SAMPLES = 20000;
   localparam int FAR_NOTCH_SWITCHES = 10;
 
@@ -99,11 +98,10 @@ module rueda_dtx_tb;
   localparam int DFE_GAPS = 4;
   localparam int DFE_HELD = 5;
 
-  // Capture mode. Both pulse pairs of a request end within CAPTURE_PAIRS_NS of its rising edge,
-  // and the bench makes the next request as soon as that allows.
-  localparam int CAPTURE_PAIRS_NS = 20;
-  localparam int CAPTURE_PAIR_SAMPLES = CAPTURE_PAIRS_NS * 1000 / (DSM_HIGH_PS + DSM_LOW_PS);
-  localparam int CAPTURE_SETTLE_NS = 20;
+  // Capture mode. Both pulse pairs of a request end within the pair window of its rising edge,
+  // and the bench makes the next request as soon as that allows. The pair and settling windows
+  // are counted in clk_dsm periods: 20 ns at 889 ps, about 22.5 cycles.
+  localparam int CAPTURE_WINDOW_PS_AT_DEFAULT = 20000;
   localparam int CAPTURE_MAX_REQUESTS = 120;
   localparam int CAPTURE_MAX_EXTRA = 2;
   localparam int CAPTURE_TAKEN_SPAN = 2;
@@ -187,10 +185,27 @@ module rueda_dtx_tb;
   end
 
   // Clocks
+  // The slow stretches run clk_dsm at half its rate and clk_bb at two thirds of its rate.
+  int dsm_period_ps = 0;
+  int dsm_high_ps;
+  int dsm_low_ps;
+  int bb_half_ps;
+  int dsm_slow_stretch_ps;
+  int bb_slow_stretch_ps;
   int dsm_stretch_ps = 0;
   int bb_stretch_ps = 0;
 
+  // Capture windows
+  int capture_pairs_ps;
+  int capture_settle_ps;
+  int capture_pair_samples;
+
   int ring_edges = 0;
+
+  // clk_dsm edges that have seen rst_dsm_n low since the last watched reset. The outputs must be
+  // idle from the third. Counting edges rather than monitor steps keeps the count right when the
+  // bench starts a watch at a falling clk_dsm edge, which the monitor may or may not have sampled.
+  int dsm_reset_edges = 0;
 
   // Results
   int error_count = 0;
@@ -287,7 +302,7 @@ module rueda_dtx_tb;
   int reset_row = 16;
 
   // Run control
-  realtime watchdog_ns = 1000000.0;
+  localparam int WATCHDOG_RING_CYCLES = 100000;
 
   // Bench procedures, kept in a class so that every task is compiled once and not inlined at each call
   class dtx_bench;
@@ -710,8 +725,7 @@ module rueda_dtx_tb;
           end
         end
         MON_DSM_RESET: begin
-          monitor_timer[ch]++;
-          if (monitor_timer[ch] >= DSM_RESET_LATENCY && code != 0)
+          if (dsm_reset_edges >= DSM_RESET_EDGES && code != 0)
             fail($sformatf("pulse_%s = %b during rst_dsm_n", channel_name(ch), value));
         end
         MON_CAPTURE: begin
@@ -1211,10 +1225,12 @@ module rueda_dtx_tb;
           continue;
         end_segment_stream(ch, MARK_RESET);
         monitor_timer[ch] = 0;
-        if (domain == DOMAIN_DSM)
+        if (domain == DOMAIN_DSM) begin
           monitor_state[ch] = MON_DSM_RESET;
-        else if (monitor_state[ch] != MON_IDLE)
+          dsm_reset_edges = 0;
+        end else if (monitor_state[ch] != MON_IDLE) begin
           monitor_state[ch] = MON_RESET;
+        end
         ctrl_value[ch][0] = 1'b0;
         settings_transfers[ch] = 0;
         table_transfers[ch] = 0;
@@ -1762,7 +1778,7 @@ module rueda_dtx_tb;
         monitor_timer[ch] = 0;
         monitor_state[ch] = MON_STOP;
       end
-      bb_stretch_ps = 445;
+      bb_stretch_ps = bb_slow_stretch_ps;
       repeat (150) @(posedge clk_bb);
       bb_stretch_ps = 0;
       wait_channel_idle(0);
@@ -1791,7 +1807,7 @@ module rueda_dtx_tb;
         monitor_timer[ch] = 0;
         monitor_state[ch] = MON_STOP;
       end
-      dsm_stretch_ps = 444;
+      dsm_stretch_ps = dsm_slow_stretch_ps;
       repeat (150) @(posedge clk_bb);
       dsm_stretch_ps = 0;
       wait_channel_idle(0);
@@ -1971,7 +1987,7 @@ module rueda_dtx_tb;
     task hold_scan_clk();
       scan_clk_request = 1'b0;
       scan_clk_by_hand = 1'b1;
-      #(CAPTURE_PAIRS_NS * 1ns);
+      #(capture_pairs_ps * 1ps);
     endtask
 
     task free_scan_clk();
@@ -2002,9 +2018,9 @@ module rueda_dtx_tb;
       drive_mode(1'b1, 1'b0);
 
       // A spell of shift with scan_clk quiet, so that no clock may reach the fast domains
-      #(CAPTURE_SETTLE_NS * 1ns);
+      #(capture_settle_ps * 1ps);
       drive_mode(1'b1, 1'b1);
-      #(CAPTURE_SETTLE_NS * 1ns);
+      #(capture_settle_ps * 1ps);
       drive_mode(1'b1, 1'b0);
       #(2 * SCAN_HALF_PS * 1ps);
     endtask
@@ -2014,7 +2030,7 @@ module rueda_dtx_tb;
       for (int ch = 0; ch < 2; ch++)
         monitor_state[ch] = MON_OFF;
       drive_mode(1'b0, 1'b0);
-      #(CAPTURE_SETTLE_NS * 1ns);
+      #(capture_settle_ps * 1ps);
       free_scan_clk();
     endtask
 
@@ -2032,14 +2048,14 @@ module rueda_dtx_tb;
       ring_byte = capture_ring_queue.size() > 0 ? capture_ring_queue.pop_front() : 9'h000;
       capture_ring_driven.push_back(ring_byte);
       drive_ring(ring_byte[7:0], ring_byte[8]);
-      phase_ps = 1000 + int'(next_random() % 32'(2 * BB_HALF_PS));
+      phase_ps = 1000 + int'(next_random() % 32'(2 * bb_half_ps));
       #(phase_ps * 1ps);
       for (int ch = 0; ch < 2; ch++)
         capture_marks[ch].push_back(capture_trace[ch].size());
       drive_scan_clk(1'b1);
       #(SCAN_HALF_PS * 1ps);
       drive_scan_clk(1'b0);
-      #(CAPTURE_PAIRS_NS * 1ns - SCAN_HALF_PS * 1ps);
+      #((capture_pairs_ps - SCAN_HALF_PS) * 1ps);
       capture_ring_seen.push_back({ring_out_valid, ring_out});
     endtask
 
@@ -2149,10 +2165,10 @@ module rueda_dtx_tb;
     endfunction
 
     // The old word, then the first step for exactly one clk_dsm cycle, then the second, which must
-    // show within CAPTURE_PAIRS_NS of the request
+    // show within the pair window of the request
     function bit window_fits(int window [$], int previous, int first, int second);
       bit fits;
-      for (int split = 1; split + 1 < window.size() && split < CAPTURE_PAIR_SAMPLES; split++) begin
+      for (int split = 1; split + 1 < window.size() && split < capture_pair_samples; split++) begin
         fits = 1'b1;
         foreach (window[k]) begin
           if (window[k] != (k < split ? previous : k == split ? first : second)) begin
@@ -2533,25 +2549,46 @@ module rueda_dtx_tb;
   dtx_bench bench = new;
 
   // Clock generators
+  // The period is rounded to the 1 ps step, and with an odd period the high phase is the shorter.
   initial begin
+    real period_ns;
     clk_dsm = 1'b0;
-    forever begin
-      #((DSM_LOW_PS + dsm_stretch_ps) * 1ps);
-      clk_dsm = 1'b1;
-      #((DSM_HIGH_PS + dsm_stretch_ps) * 1ps);
-      clk_dsm = 1'b0;
-    end
-  end
-
-  initial begin
     clk_bb = 1'b0;
-    #(BB_OFFSET_PS * 1ps);
-    forever begin
-      clk_bb = 1'b1;
-      #((BB_HALF_PS + bb_stretch_ps) * 1ps);
-      clk_bb = 1'b0;
-      #((BB_HALF_PS + bb_stretch_ps) * 1ps);
+    dsm_period_ps = DEFAULT_DSM_PERIOD_PS;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      dsm_period_ps = int'(period_ns * 1000.0);
+    if (dsm_period_ps < 100 || dsm_period_ps > 10000) begin
+      $display("BENCH FAIL");
+      $fatal(1, "clk_dsm period of %0d ps from +period_ns is out of range", dsm_period_ps);
     end
+    dsm_high_ps = dsm_period_ps / 2;
+    dsm_low_ps = dsm_period_ps - dsm_high_ps;
+    bb_half_ps = dsm_period_ps;
+    dsm_slow_stretch_ps = dsm_high_ps;
+    bb_slow_stretch_ps = (bb_half_ps + 1) / 2;
+    capture_pairs_ps = (CAPTURE_WINDOW_PS_AT_DEFAULT * dsm_period_ps + DEFAULT_DSM_PERIOD_PS / 2)
+                       / DEFAULT_DSM_PERIOD_PS;
+    capture_settle_ps = capture_pairs_ps;
+    capture_pair_samples = capture_pairs_ps / dsm_period_ps;
+    $display("INFO clk_dsm %0d ps (high %0d ps), clk_bb %0d ps, capture window %0d ps", dsm_period_ps,
+             dsm_high_ps, 2 * bb_half_ps, capture_pairs_ps);
+    fork
+      forever begin
+        #((dsm_low_ps + dsm_stretch_ps) * 1ps);
+        clk_dsm = 1'b1;
+        #((dsm_high_ps + dsm_stretch_ps) * 1ps);
+        clk_dsm = 1'b0;
+      end
+      begin
+        #(BB_OFFSET_PS * 1ps);
+        forever begin
+          clk_bb = 1'b1;
+          #((bb_half_ps + bb_stretch_ps) * 1ps);
+          clk_bb = 1'b0;
+          #((bb_half_ps + bb_stretch_ps) * 1ps);
+        end
+      end
+    join_none
   end
 
   initial begin
@@ -2567,6 +2604,10 @@ module rueda_dtx_tb;
 
   always @(posedge clk_ring)
     ring_edges++;
+
+  always @(posedge clk_dsm)
+    if (rst_dsm_n === 1'b0)
+      dsm_reset_edges++;
 
   // scan_clk runs free unless the bench is making capture requests
   initial begin
@@ -2657,8 +2698,9 @@ module rueda_dtx_tb;
       random_state = 32'(seed) ^ 32'h2545_f491;
     fork
       begin
-        #(watchdog_ns * 1ns);
-        bench.fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+        repeat (WATCHDOG_RING_CYCLES) @(posedge clk_ring);
+        bench.fail($sformatf("watchdog: test %s still running after %0d clk_ring cycles", test_name,
+                             WATCHDOG_RING_CYCLES));
         bench.finish_run();
       end
     join_none
