@@ -15,11 +15,15 @@ design = json.load(open(os.path.join(root, "design.json")))
 for name in design["files"] + design["bench"]["files"]:
     print(os.path.join(root, name))
 print("--top " + design["bench"]["top"])
+print("--period %s" % float(design["clocks"][0]["period_ns"]))
 PYTHON
 for file in "$models"/asap7sc7p5t_*.v; do
     echo "-v $file"
 done >> "$files"
 
+# The first clock's period goes last, as sign-off gives it to every run
 top=$(sed -n 's/^--top //p' "$files")
-sed -i '/^--top /d' "$files"
-timeout 600 poppy sim -f "$files" --top "$top" --timescale 1ns/1ps --threads 4 --seed 1 "+test=$test_name" > "$log" 2>&1
+period=$(sed -n 's/^--period //p' "$files")
+sed -i '/^--top /d; /^--period /d' "$files"
+timeout 600 poppy sim -f "$files" --top "$top" --timescale 1ns/1ps --threads 4 --seed 1 "+test=$test_name" \
+    "+period_ns=$period" > "$log" 2>&1
