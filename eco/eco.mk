@@ -131,7 +131,7 @@ eco-image: $(ECO_PNR_DIR)/final.odb eco/image.py flow/image.py flow/settings.tcl
 # Project checks on the ECO layout
 # The same recipes as for 1.0, pointed at the ECO's netlist, DEF and
 # parasitics and at the patched RTL, each in its own folder.
-ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_PNR_DIR=$(ECO_PNR_DIR) \
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_PNR_DIR=$(ECO_PNR_DIR) DESIGN_JSON=$(ECO_SRC)/design.json \
   SCAN_NETLIST=$(ECO_PNR_DIR)/final.v TARGETS_DEF=$(ECO_PNR_DIR)/final.def \
   TARGETS_SPEF=$(ECO_PNR_DIR)/final.spef XPROP_RTL="$$($(ECO_RTL_LIST) $(ECO_SRC)/design.json)"
 

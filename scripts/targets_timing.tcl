@@ -1,6 +1,7 @@
 # Timing targets that sign-off does not measure, on a layout with clock trees
 #
-#   TARGETS_DEF=build/pnr/X.def [TARGETS_SPEF=X.spef] openroad -exit -no_init scripts/targets_timing.tcl
+#   TARGETS_DEF=build/pnr/X.def [TARGETS_SPEF=X.spef] [DESIGN_JSON=design.json] \
+#     openroad -exit -no_init scripts/targets_timing.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
@@ -14,7 +15,6 @@ set skew_limit 80.0
 set insertion_limit 420.0
 set controller_limit 130.0
 set tree_limit 290.0
-set gray_skew_limit 888.9
 
 set controllers {clk_bb u_occ_bb clk_dsm u_occ_dsm}
 set fifo_syncs {
@@ -394,7 +394,7 @@ proc gray_skew {mode} {
 }
 
 # One mode at one corner, in a session of its own
-proc run_session {mode corner def_file} {
+proc run_session {mode corner def_file dsm_ps} {
     read_corner $corner
     read_layout $def_file
     set sdc_file $::root/constraints/$mode.sdc
@@ -407,6 +407,18 @@ proc run_session {mode corner def_file} {
     }
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
+
+    # The constraints keep the committed clk_dsm period, which a
+    # configuration does not change. The figures are timed at that period, so
+    # a configured period that differs is noted beside them.
+    set sdc_clock [get_clocks -quiet clk_dsm]
+    if {$sdc_clock ne ""} {
+        set sdc_dsm_ps [format %.1f [get_property $sdc_clock period]]
+        if {$sdc_dsm_ps != $dsm_ps} {
+            set text "the constraints time clk_dsm at $sdc_dsm_ps ps, the configuration gives $dsm_ps ps"
+            lappend ::results [list note $text]
+        }
+    }
 
     set spef_file [setting TARGETS_SPEF ""]
     if {$spef_file ne ""} {
@@ -472,13 +484,21 @@ proc expected_figures {mode} {
 proc main {} {
     # A session started by this script for one mode and corner
     if {[setting TARGETS_SESSION ""] ne ""} {
-        lassign [split $::env(TARGETS_SESSION) ,] mode corner def_file result_file
-        if {[catch {run_session $mode [string toupper $corner] $def_file} message]} {
+        lassign [split $::env(TARGETS_SESSION) ,] mode corner def_file result_file dsm_ps
+        if {[catch {run_session $mode [string toupper $corner] $def_file $dsm_ps} message]} {
             fault "$mode $corner: $message"
         }
         write_results $result_file
         return 0
     }
+
+    # One clk_dsm period of the configuration bounds the Gray pointer skew
+    set design_json [setting DESIGN_JSON $::root/design.json]
+    if {[catch {exec python3 $::root/tests/clock_periods.py $design_json 2>@1} dsm_ns]} {
+        puts "TARGETS FAIL: [lindex [split $dsm_ns \n] 0]"
+        return 1
+    }
+    set ::gray_skew_limit [format %.1f [expr {1000.0 * $dsm_ns}]]
 
     set def_file [find_layout]
     if {$def_file eq "" || ![file exists $def_file]} {
@@ -500,7 +520,7 @@ proc main {} {
         set result_file $::out_dir/$mode.$corner.txt
         set log_file $::out_dir/$mode.$corner.log
         file delete -force $result_file
-        set ::env(TARGETS_SESSION) "$mode,$corner,$layout_copy,$result_file"
+        set ::env(TARGETS_SESSION) "$mode,$corner,$layout_copy,$result_file,$::gray_skew_limit"
         set status [catch {exec [info nameofexecutable] -threads 4 -exit -no_init $::script > $log_file 2>@1}]
         unset ::env(TARGETS_SESSION)
         if {![file exists $result_file]} {
@@ -526,6 +546,7 @@ proc main {} {
 
     # Report
     set failures 0
+    set notes {}
     set report [open $::out_dir/targets.txt w]
     set header [format "%-48s %-8s %-7s %10s %8s  %s" figure mode corner value limit result]
     puts $header
@@ -534,6 +555,12 @@ proc main {} {
         lassign $entry mode corner session
         foreach line $session {
             lassign $line kind name value
+            if {$kind eq "note"} {
+                if {$name ni $notes} {
+                    lappend notes $name
+                }
+                continue
+            }
             if {$kind eq "error"} {
                 set text "ERROR $name"
                 incr failures
@@ -555,6 +582,10 @@ proc main {} {
             puts $text
             puts $report $text
         }
+    }
+    foreach text $notes {
+        puts "NOTE $text"
+        puts $report "NOTE $text"
     }
     close $report
     if {$failures} {

@@ -4,15 +4,19 @@
 
 module occ_tb;
 
-  localparam realtime BB_PERIOD = 1.7778;
-  localparam realtime DSM_PERIOD = BB_PERIOD / 2;
+  // DSM_PERIOD, from the configuration's design.json
+  `include "clock_periods.svh"
+
+  localparam realtime BB_PERIOD = 2 * DSM_PERIOD;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime SCAN_PERIOD = 10.0;
   localparam realtime MAX_LAG = 3.0;
   localparam int REQUESTS = 8;
 
   // Request times step through one clk_bb period in uneven steps
-  localparam realtime REQUEST_STEP = 0.2777;
+  // The step is 0.2777 ns at a clk_bb period of 1.7778 ns and keeps that share
+  // of the period.
+  localparam realtime REQUEST_STEP = BB_PERIOD * 2777 / 17778;
 
   localparam logic [1:0] FOLLOW_NONE = 2'd0;
   localparam logic [1:0] FOLLOW_FUNCTIONAL = 2'd1;

@@ -6,8 +6,10 @@ module scan_tb;
 
   `include "scan_chains.svh"
 
-  localparam realtime BB_PERIOD = 1.7778;
-  localparam realtime DSM_PERIOD = BB_PERIOD / 2;
+  // DSM_PERIOD, from the configuration's design.json
+  `include "clock_periods.svh"
+
+  localparam realtime BB_PERIOD = 2 * DSM_PERIOD;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime SCAN_PERIOD = 10.0;
 

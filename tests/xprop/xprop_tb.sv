@@ -4,8 +4,10 @@
 
 module xprop_tb;
 
-  localparam realtime BB_PERIOD = 1.7778;
-  localparam realtime DSM_PERIOD = BB_PERIOD / 2;
+  // DSM_PERIOD, from the configuration's design.json
+  `include "clock_periods.svh"
+
+  localparam realtime BB_PERIOD = 2 * DSM_PERIOD;
   localparam realtime RING_PERIOD = 10.0;
 
   // Reset lengths in ring cycles, well over two cycles of every clock
