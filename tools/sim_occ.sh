@@ -22,6 +22,14 @@ rm -rf "$work"
 mkdir -p "$work/ss" "$work/ff"
 work=$(cd "$work" && pwd)
 
+# Clock periods of the configuration
+# The clk_dsm phases against clk_bb were chosen at a clk_dsm period of 888.9 ps
+# and are scaled with the configured period, so that each stays inside one
+# clk_dsm period.
+design=${DESIGN_JSON:-$root/design.json}
+scaled_phases=$(python3 "$root/tests/clock_periods.py" "$design" --svh "$work/clock_periods.svh" \
+    --phases-ps 0 200 650 2>&1) || fail "$scaled_phases"
+
 # SDF at SS and FF, one OpenSTA session each, unless OCC_SS_SDF or
 # OCC_FF_SDF names a ready file
 start=$(date +%s)
@@ -85,7 +93,7 @@ annotated() {
 
 # Runs: the unit-delay SDF, then SS (late delays) and FF (early delays),
 # each with clk_dsm at every phase against clk_bb, in ps
-phases=${OCC_PHASES:-"0 200 650"}
+phases=${OCC_PHASES:-$scaled_phases}
 passed=0
 runs=0
 for corner in unit ss ff; do

@@ -27,6 +27,11 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
+
+# Clock periods of the configuration
+design=${DESIGN_JSON:-$root/design.json}
+period=$(python3 "$root/tests/clock_periods.py" "$design" --svh "$work/clock_periods.svh" 2>&1) || fail "$period"
+
 python3 "$root/tests/scan/scan_setup.py" "$netlist" "$work" > "$work/setup.log" 2>&1 ||
     fail "setup: $(tail -1 "$work/setup.log")"
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Four-state simulation of the RTL after reset, in poppy: tools/sim_xprop.sh [FILE..]
-# A FILE replaces the RTL file of the same name from design.json.
+# A FILE replaces the RTL file of the same name from DESIGN_JSON.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,13 +16,17 @@ rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
-# RTL as design.json lists it, the kit's cell models for the wrappers, and the
-# project's macro models
-python3 - "$root" "$@" > "$work/files.f" <<'PYTHON' || fail "cannot read design.json"
+# Clock periods of the configuration
+design=${DESIGN_JSON:-$root/design.json}
+period=$(python3 "$root/tests/clock_periods.py" "$design" --svh "$work/clock_periods.svh" 2>&1) || fail "$period"
+
+# RTL as the configuration's design.json lists it, the kit's cell models for
+# the wrappers, and the project's macro models
+python3 - "$root" "$design" "$@" > "$work/files.f" <<'PYTHON' || fail "cannot read $design"
 import json, os, sys
 root = sys.argv[1]
-replacements = {os.path.basename(f): os.path.abspath(f) for f in sys.argv[2:]}
-design = json.load(open(os.path.join(root, "design.json")))
+replacements = {os.path.basename(f): os.path.abspath(f) for f in sys.argv[3:]}
+design = json.load(open(sys.argv[2]))
 for name in design["files"]:
     print(replacements.pop(os.path.basename(name), os.path.join(root, name)))
 if replacements:
@@ -38,7 +42,7 @@ for file in "$models"/asap7sc7p5t_*.v; do
 done >> "$work/files.f"
 
 log=$work/xprop.log
-timeout 1800 poppy sim -f "$work/files.f" --top xprop_tb --threads 4 --seed 1 > "$log" 2>&1
+timeout 1800 poppy sim -f "$work/files.f" --top xprop_tb +incdir+"$work" --threads 4 --seed 1 > "$log" 2>&1
 status=$?
 if [ $status -eq 0 ] && grep -q "^XPROP PASS" "$log"; then
     echo "XPROP PASS: $(grep -m1 'output samples' "$log"), outputs and registers known after every reset"
