@@ -9,6 +9,11 @@ Faults:
                   from the controller output, ahead of the tree, so the
                   clk_dsm skew is about a tree's latency (the layout must be
                   one with clock trees and no routing)
+  slow-gray-bit   bit 0 of channel A's write pointer reaches its synchronizer
+                  through 80 buffers placed on the synchronizer, so its Gray
+                  skew is about a nanosecond (the layout must be one with
+                  clock trees and no routing; scripts/targets_timing.tcl must
+                  fail on it)
   narrow-die      the east edge of the die moves 2.592 um west, which leaves
                   a die of 1.583:1 off centre round its core
                   (scripts/check_layout.py must fail on it)
@@ -42,6 +47,31 @@ def early_register(text):
     return "\n".join(lines)
 
 
+def slow_gray_bit(text):
+    components, nets = text.split("\nNETS ", 1)
+    match = re.search(r"^\s*- (u_chan_a[./]u_fifo[./]u_sync_wr_gray[./]stage1\\\[0\\\]\S*) SDFH\S+ "
+                      r"\+ PLACED \( (-?\d+) (-?\d+) \)", components, re.M)
+    if not match:
+        raise SystemExit("no first synchronizer stage for bit 0 of channel A's write pointer")
+    flop, x, y = match.groups()
+    flop_pin = "( %s D )" % flop
+    if nets.count(flop_pin) != 1:
+        raise SystemExit("the D pin of %s is on %d nets" % (flop, nets.count(flop_pin)))
+    length = 80
+    buffers = ["    - broken_gray_%d_buf BUFx2_ASAP7_75t_R + PLACED ( %s %s ) N ;" % (index, x, y)
+               for index in range(length)]
+    loads = ["( broken_gray_%d_buf A )" % index for index in range(1, length)] + [flop_pin]
+    chain = ["    - broken_gray_%d ( broken_gray_%d_buf Y ) %s + USE SIGNAL ;" % (index, index, load)
+             for index, load in enumerate(loads)]
+    nets = nets.replace(flop_pin, "( broken_gray_0_buf A )")
+    nets = nets.replace("\nEND NETS", "\n" + "\n".join(chain) + "\nEND NETS", 1)
+    nets = re.sub(r"^(\d+) ;", lambda m: "%d ;" % (int(m.group(1)) + length), nets, count=1)
+    components = components.replace("\nEND COMPONENTS", "\n" + "\n".join(buffers) + "\nEND COMPONENTS", 1)
+    components = re.sub(r"^COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) + length),
+                        components, count=1, flags=re.M)
+    return components + "\nNETS " + nets
+
+
 def narrow_die(text):
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -52,7 +82,8 @@ def narrow_die(text):
     return text[:match.start()] + f"DIEAREA ( {x1} {y1} ) ( {x2} {y2} ) ;" + text[match.end():]
 
 
-FAULTS = {"all-slvt": all_slvt, "early-register": early_register, "narrow-die": narrow_die}
+FAULTS = {"all-slvt": all_slvt, "early-register": early_register, "slow-gray-bit": slow_gray_bit,
+          "narrow-die": narrow_die}
 
 
 def main():

@@ -17,12 +17,11 @@ Faults:
   stuck-scan-enable one scan flop near the middle of chain 5 has its scan
                    enable tied low, so that chain stops shifting there
                    (tools/sim_scan.sh must fail on chain 5 alone)
-  slow-gray-bit    bit 0 of channel A's write pointer reaches its synchronizer
-                   through 80 buffers (after placement and clock trees,
-                   scripts/targets_timing.tcl must report the Gray skew)
   late-register    one register behind the clk_dsm controller takes its clock
                    through 24 buffers (after placement and clock trees,
-                   scripts/targets_timing.tcl must report skew and insertion)
+                   scripts/targets_timing.tcl must report the tree latency
+                   and insertion, since the tree builder balances the other
+                   registers against it)
   weak-clock-leaf  the clock buffer that drives the most register clock pins
                    becomes a BUFx2, so their clock slew far exceeds 80 ps
                    (with the routed layout's SPEF, scripts/write_sdf.tcl and
@@ -57,6 +56,16 @@ def occ_open_gate(design):
     gate.pins["SE"] = ["1'b1"]
 
 
+def source_port(design, bit):
+    """The net that a chain of buffers and inverters ends at, going back from bit."""
+    bit = design.resolve(bit)
+    while True:
+        driver = design.driver.get(bit)
+        if driver is None or "A" not in driver[0].pins or not re.match(r"(BUF|INV|HB)", driver[0].cell):
+            return bit
+        bit = design.resolve(driver[0].pins["A"][0])
+
+
 def late_scan_enable(design):
     inverted = "broken_scan_en_n"
     clock = "broken_scan_clk_n"
@@ -72,8 +81,12 @@ def late_scan_enable(design):
     design.instances.extend([inverter, clock_inverter, flop])
     for controller in ("u_occ_bb", "u_occ_dsm"):
         gate = controller_cell(design, controller, "AO22")
-        scan_pin = "B2" if "scan_clk" in gate.pins["B1"] else "A2"
-        gate.pins[scan_pin] = [registered]
+        scan_sides = [enable for clock, enable in (("A1", "A2"), ("B1", "B2"))
+                      if source_port(design, gate.pins[clock][0]) == design.resolve("scan_clk")]
+        if len(scan_sides) != 1:
+            raise netlist.NetlistError("%s: %d inputs of the output gate come from scan_clk" % (
+                controller, len(scan_sides)))
+        gate.pins[scan_sides[0]] = [registered]
 
 
 def stuck_scan_enable(design):
@@ -109,18 +122,11 @@ def buffer_chain(design, instance, pin, length, name):
     instance.pins[pin] = [previous]
 
 
-def slow_gray_bit(design):
-    flops = design.find(r"^u_chan_a[./]u_fifo[./]u_sync_wr_gray[./]stage1\[0\]", r"^(DFF|SDF)")
-    if len(flops) != 1:
-        raise netlist.NetlistError("%d first stages for bit 0" % len(flops))
-    buffer_chain(design, flops[0], "D", 80, "broken_gray")
-
-
 def late_register(design):
-    flops = design.find(r"^u_chan_a[./]", r"^SDFH")
+    flops = design.find(r"^u_chan_a[./]", r"^(DFF|SDF)H")
     dsm = [f for f in flops if "dsm" in f.name]
     if not dsm:
-        raise netlist.NetlistError("no clk_dsm scan flop in channel A")
+        raise netlist.NetlistError("no clk_dsm flop in channel A")
     buffer_chain(design, dsm[0], "CLK", 24, "broken_clock")
 
 
@@ -143,7 +149,6 @@ FAULTS = {
     "occ-open-gate": occ_open_gate,
     "late-scan-enable": late_scan_enable,
     "stuck-scan-enable": stuck_scan_enable,
-    "slow-gray-bit": slow_gray_bit,
     "late-register": late_register,
     "weak-clock-leaf": weak_clock_leaf,
 }
