@@ -198,3 +198,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 77,570, 57.1%
+   * - :doc:`r11-bench-clock-periods`
+     - 9ceea71 (testbench and own checks at a configured period, clean clone)
+     - sign-off of rueda_dtx and rueda_dtx-polarity, whole: SIGNOFF PASS
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,520 and 77,570, 57.0% and 57.1%
