@@ -25,13 +25,13 @@ source $sdc_dir/crossings.sdc
 # paths too. They keep the bounds that they have on clk_ring in func mode.
 
 # Ring to clk_bb: command word, table word and address, settings copy
-set_max_delay 1777.8 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_bb]
+set_max_delay $clk_bb_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_bb]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_bb]
 
 # clk_bb to ring: table read-back word
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks scan_clk]
+set_max_delay $scan_clk_period -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks scan_clk]
 
 # clk_dsm to ring: status report
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks scan_clk]
+set_max_delay $scan_clk_period -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_dsm] -to [get_clocks scan_clk]

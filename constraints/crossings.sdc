@@ -11,7 +11,7 @@
 # update toggles, acknowledgements, reset requests and the controllers'
 # capture handshake use the same bound.
 set sync_inputs [get_pins -hierarchical {*u_sync_*.stage1*/D}]
-set_max_delay 888.9 -ignore_clock_latency -to $sync_inputs
+set_max_delay $clk_dsm_period -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # Reset ports
@@ -22,7 +22,7 @@ set_input_delay 0 -clock clk_bb [get_ports rst_bb_n]
 set_input_delay 0 -clock clk_dsm [get_ports rst_dsm_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set reset_ports [get_ports {rst_bb_n rst_dsm_n rst_ring_n}]
-set_max_delay 888.9 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_dsm_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Held data
@@ -33,19 +33,19 @@ set_false_path -hold -from $reset_ports
 # leaves a full cycle for the toggle's own bound and for skew.
 
 # Ring to clk_bb: command word, table word and address, settings copy
-set_max_delay 1777.8 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+set_max_delay $clk_bb_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_bb]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_bb]
 
 # clk_bb to clk_dsm: notch coefficients A and A2
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_dsm]
+set_max_delay $clk_dsm_period -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_dsm]
 set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_dsm]
 
 # clk_bb to ring: table read-back word
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_ring]
+set_max_delay $clk_ring_period -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_ring]
 
 # clk_dsm to ring: status report
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks clk_ring]
+set_max_delay $clk_ring_period -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_dsm] -to [get_clocks clk_ring]
 
 # Scan ports
@@ -59,9 +59,9 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # scan_in to the chain heads
-set_max_delay 10000 -ignore_clock_latency -from $scan_inputs -to $functional_clocks
+set_max_delay $scan_clk_period -ignore_clock_latency -from $scan_inputs -to $functional_clocks
 set_false_path -hold -from $scan_inputs -to $functional_clocks
 
 # Chain tails to scan_out
-set_max_delay 10000 -ignore_clock_latency -from $functional_clocks -to $scan_outputs
+set_max_delay $scan_clk_period -ignore_clock_latency -from $functional_clocks -to $scan_outputs
 set_false_path -hold -from $functional_clocks -to $scan_outputs

@@ -16,7 +16,7 @@ source $sdc_dir/ports.sdc
 # request toggle from scan_clk and the done toggle from clk_bb reach them
 # through synchronizers only, bounded as in func mode.
 set request_inputs [get_pins -hierarchical {u_occ_*.u_sync_request.stage1*/D}]
-set_max_delay 888.9 -ignore_clock_latency -to $request_inputs
+set_max_delay $clk_dsm_period -ignore_clock_latency -to $request_inputs
 set_false_path -hold -to $request_inputs
 
 # Reset ports
@@ -26,5 +26,5 @@ set_false_path -hold -to $request_inputs
 # one scan_clk period, which covers the 5 ns budget, and drop the hold check
 # as in func mode.
 set reset_ports [get_ports {rst_bb_n rst_dsm_n rst_ring_n}]
-set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+set_max_delay $scan_clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

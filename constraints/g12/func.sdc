@@ -1,0 +1,4 @@
+# Release 1.2, the 1.2 GHz grade. Functional mode, as in constraints/func.sdc, with the
+# grade's periods and uncertainties from periods.sdc beside this file
+set sdc_periods [file join [file dirname [info script]] periods.sdc]
+source [file join [file dirname [info script]] .. func.sdc]
