@@ -48,7 +48,15 @@ link_design
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # Functional constraints
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+# SYNTH_SDC names a speed grade's functional mode, which sources the shared
+# files in constraints/, so that folder is opened to the reader too.
+set sdc_file $root/constraints/func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc_file [file normalize $env(SYNTH_SDC)]
+    read_sdc -read_dir /opt/signoff -read_dir $root/constraints $sdc_file
+} else {
+    read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # Build
 # High effort rated 15% better than medium on this design (FLOW-047), for a

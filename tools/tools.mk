@@ -12,7 +12,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYN_DIR ?= build/syn
 SYNTH_VT ?= RVT LVT SLVT
 SYNTH_LEAK_PRICE ?= 0.5
-SYNTH_INPUTS = tools/synth.tcl tools/synth_report.tcl tools/libraries.tcl $(wildcard constraints/*.sdc)
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_INPUTS = tools/synth.tcl tools/synth_report.tcl tools/libraries.tcl $(wildcard constraints/*.sdc) \
+  $(wildcard $(dir $(SYNTH_SDC))*.sdc)
 
 .PHONY: synth equiv
 
@@ -21,7 +23,7 @@ synth: $(SYN_DIR)/rueda_dtx.v
 $(SYN_DIR)/rueda_dtx.v: $(RTL_FILES) $(SYNTH_INPUTS)
 	mkdir -p $(SYN_DIR)
 	rm -rf $(SYN_DIR)/stages
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" SYNTH_SDC="$(SYNTH_SDC)" \
 	  $(SYNTH_CMD) tools/synth.tcl $(SYN_DIR) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYN_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYN_DIR)/synth.log || true
