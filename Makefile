@@ -12,17 +12,22 @@ include tools/checks.mk
 
 NETLIST ?= $(SYN_DIR)/rueda_dtx.v
 PNR_SDC ?= constraints/flow.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+PNR_CONSTRAINTS ?= constraints
+PNR_GRADE ?=
+SDC_FILES := $(wildcard constraints/*.sdc) $(if $(PNR_GRADE),$(wildcard $(PNR_CONSTRAINTS)/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl \
+  $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl flow/reference_pins.tcl flow/leakage.tcl $(wildcard flow/spares.tcl) \
+    grade/release_1_1_pins.txt)
 PYTHON ?= python3
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 
-export PNR_DIR PNR_SDC
+export PNR_DIR PNR_SDC PNR_CONSTRAINTS PNR_GRADE
 export PNR_NETLIST = $(NETLIST)
 
 include flow/handoff.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: all ci ci-place ci-signoff ci-equiv floorplan pdn scan-swap global-place scan-stitch place \
         cts global-route route eco final gds check-layout layout-image signoff-early \
@@ -127,7 +132,8 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # design and the equivalence of its netlist with the RTL. Mutants and coverage
 # joined once the bench passed and the RTL was frozen; the mutants take about
 # 16 minutes of the run. The polarity ECO adds the same groups on its patched
-# copy.
+# copy, and the 1.2 GHz grade its lock, design and bench checks and its own
+# flow through scan stitching with the same checks on that placement.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
@@ -139,14 +145,14 @@ ci-place: $(PNR_DIR)/5_scan_stitch.odb scripts/check_layout.py
 ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
 
-ci: ci-signoff ci-place ci-equiv ci-polarity
+ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place
 
 # Sign-off
 # signoff-layout runs the layout and timing groups alone, which takes a
 # fraction of the memory of a whole run. signoff builds everything to GDS,
 # then runs the whole sign-off, the project's own checks and the floorplan and
-# scan targets on the final layout, then the same on the polarity ECO, and
-# fails if any of them failed.
+# scan targets on the final layout, then the same on the polarity ECO and on
+# the 1.2 GHz grade, and fails if any of them failed.
 LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
 signoff-layout: $(PNR_DIR)/final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout
@@ -157,6 +163,7 @@ signoff: $(PNR_DIR)/final.gds
 	$(MAKE) -k checks || status=1; \
 	$(CHECK_LAYOUT) $(PNR_DIR)/final.def || status=1; \
 	$(MAKE) signoff-polarity || status=1; \
+	$(MAKE) signoff-g12 || status=1; \
 	exit $$status
 
 # Model analyses outside CI

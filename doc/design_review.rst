@@ -12,7 +12,8 @@ E4. It also worked through the idle word in every held state, each domain's
 reset alone with INVERT at 1, writes racing a start, plan switches, capture
 requests on an inverted channel and the state after a scan test, and found
 no other fault. That reading ran no simulation; E1 rests on a two-flop
-timing run. Where a test
+timing run. The plan of the 1.2 GHz grade (release 1.2) was read in the same
+way before its layout began, and that reading added G1 to G5. Where a test
 is named it is a run of the top-level testbench (``+test=NAME``) or an
 analysis of the reference model (``model/NAME.py``); the results are in the
 run records and in the model document.
@@ -280,3 +281,60 @@ run records and in the model document.
      - Bench run ``polarity``: a start with 0x09, then 0x01 after BUSY
        clears; CTRL reads 0x01 and the pulses stay inverted until the
        disable.
+   * - G1
+     - The chip balances the serializer's and the DFE's clocks to the
+       block's published mean arrival at its registers (``clk_dsm`` 151.0 ps
+       and ``clk_bb`` 135.2 ps at FF). A new tree that reaches the pulse
+       flops 20 ps earlier takes 20 of the serializer's 30 ps of hold, and
+       sign-off passes it, because the port budgets count from the block's
+       own mean arrival. The frozen pins leave the supply pins out.
+     - high
+     - Each fast tree's mean arrival stays within 15 ps of release 1.1's at
+       SS and FF (``clk_dsm`` 251.7 and 151.0 ps, ``clk_bb`` 225.0 and
+       135.2 ps). The grade's abstract is compared with 1.1's, supply pins
+       and M7 obstructions included.
+     - ``make g12-checks`` (timing targets, failing outside the band) and
+       the abstract comparison of ``make g12-handoff`` on the grade's
+       layout.
+   * - G2
+     - The synchronizer, reset, Gray, capture and shift bounds were typed in
+       as 888.9 and 1,777.8 ps. With only the clocks changed they would sit
+       55.6 and 111.2 ps above one period at the grade, and no check compares
+       a ``set_max_delay`` with the period.
+     - high
+     - Every period and every bound stated as one period comes from one
+       file for each configuration (``constraints/periods.sdc`` and
+       ``constraints/g12/periods.sdc``). The grade's limits also fix
+       ``clk_dsm`` and ``clk_bb`` in shift and ``scan_clk`` in func, so its
+       configuration adds no clock of its own.
+     - Diff of the grade's constraints against the released ones in the
+       grade's run record; sign-off ``sdc`` and ``exceptions``; the timing
+       targets fail when the constraints' period differs from the
+       configuration's.
+   * - G3
+     - Spare flops were planned for the ``clk_bb`` and ``clk_dsm`` regions
+       only, while release 1.1 itself added ``clk_ring`` registers. Such a
+       change would again need base layers.
+     - medium
+     - Spare clusters near each ring node hold ``clk_ring`` flops on the
+       ring's tree. The spare-distance check fails when a register lies
+       farther than the stated distance from a spare flop of its own domain.
+     - ``scripts/check_spares.py`` on the grade's layout, and once on a
+       copy without the ring spares, where it fails.
+   * - G4
+     - The locked drop limit of 3% is the chip's whole budget, while the
+       integration notes give the block 1.5%. More SLVT and a faster clock
+       raise the current, and an earlier grid reached 1.7% near the register
+       files.
+     - medium
+     - The grade's limits hold the block's drop to 1.5% per rail.
+     - Sign-off ``ir`` on the grade.
+   * - G5
+     - CI would run only the grade's lock, design and bench checks, so a
+       constraint left at the old period, or one that matches nothing at the
+       grade, stays green until a whole run.
+     - medium
+     - CI also runs the grade's flow through global placement and scan
+       stitching, whose stages stop on constraints that match nothing, and
+       sign-off's early checks on that placement.
+     - The CI log (``make ci``).

@@ -70,7 +70,7 @@ proc read_constraints {} {
 # reports. Setup is repaired before they join.
 proc add_signoff_modes {} {
     foreach mode $::signoff_modes {
-        read_sdc -mode $mode [file join $::root constraints $mode.sdc]
+        read_sdc -mode $mode [file join $::constraint_dir $mode.sdc]
         foreach corner $::corner_names {
             define_scene ${mode}_$corner -mode $mode -liberty $::liberty_files($corner)
         }

@@ -100,6 +100,16 @@ if {$editing} {
     puts "ECO: nothing to repair"
 }
 
+# Leakage recovery
+# Threshold swaps keep every cell's place and wires, so they come after the
+# routing, on the parasitics of the wires as they now stand.
+if {$leakage_recovery} {
+    if {$editing} {
+        extract_stage_parasitics 10_eco_repaired
+    }
+    source [file join $root flow leakage.tcl]
+}
+
 save_stage 10_eco
 extract_stage_parasitics 10_eco
 report_design_size ECO

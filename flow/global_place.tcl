@@ -76,6 +76,11 @@ if {[llength $faults]} {
 
 global_placement -timing_driven -density $place_density
 
+# Spare cells
+if {$spare_cells} {
+    source [file join $root flow spares.tcl]
+}
+
 # Supply pins
 # Every supply pin must be on its supply net. The cells are not on their rows
 # yet, so the grid check covers the supply wires alone here.

@@ -14,7 +14,7 @@ read_libs {SS TT FF}
 read_db $odb_file
 read_spef $handoff_dir/spef/${design}_ss.spef
 set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 
 # The written driving cells name the slow library, which would stop a session
 # at another corner, so the library is taken off.

@@ -171,6 +171,10 @@ foreach bterm [[block] getBTerms] {
 if {$constrained != $signal_ports} {
     error "pin constraints cover $constrained of $signal_ports ports"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_reference eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    source [file join $root flow reference_pins.tcl]
+}
 
 save_stage 2_pdn

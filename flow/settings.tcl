@@ -13,6 +13,9 @@ proc setting_from_env {name default} {
 # Inputs and results
 set netlist [setting_from_env PNR_NETLIST $root/build/syn/rueda_dtx.v]
 set sdc_file [setting_from_env PNR_SDC $root/constraints/flow.sdc]
+# Sign-off modes' constraints, which join the flow's for hold repair and the
+# reports: constraints/ for releases 1.0 and 1.1, a grade's own folder for it
+set constraint_dir [setting_from_env PNR_CONSTRAINTS $root/constraints]
 set result_dir [setting_from_env PNR_DIR $root/build/pnr]
 set threads 4
 
@@ -66,6 +69,9 @@ set min_row_width 14.0
 set tap_distance 25.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# A grade that drops into a released block's place takes that block's pins
+# from a table instead of placing them.
+set pin_reference ""
 
 # Reserved M7 tracks
 # The chip routes over the block on the first M7 track of the die and every
@@ -100,6 +106,12 @@ set top_signal_layer M7
 
 # Placement
 set place_density 0.62
+
+# Spare cells
+# Releases 1.0 and 1.1 have none. A grade that carries them sets this to 1,
+# and flow/spares.tcl places them after global placement. PNR_SPARE_CELLS
+# overrides both, for a layout without them.
+set spare_cells [setting_from_env PNR_SPARE_CELLS 0]
 set wire_rc_layer_signal M3
 set wire_rc_layer_clock M5
 
@@ -150,6 +162,10 @@ set gds_allow_empty {^fake}
 set eco_setup_margin [setting_from_env PNR_ECO_SETUP_MARGIN 0]
 set eco_hold_margin [setting_from_env PNR_ECO_HOLD_MARGIN 0]
 
+# Leakage recovery after the ECO, threshold voltage back by slack. Releases
+# 1.0 and 1.1 leave it off.
+set leakage_recovery 0
+
 # Scan
 set scan_chains 16
 set scan_balance 0.10
@@ -167,3 +183,11 @@ set sync_first_stage {(^|[./])u_sync_[^./]+[./]stage1}
 # takes as one more destination in func mode, so no chain ends on one of
 # these. The names follow the crossings of the sign-off configuration.
 set crossing_launch {(^|[./])(u_fifo[./](write_gray|read_gray|write_active|read_active|wr_overflow|rd_underflow)|u_bb_ctrl[./](command_ack|load_request|running|load_a2?|load_start|command_readback)|u_dsm_ctrl[./](load_ack|status_request|status_report)|u_node[./](dsm_status_ack|enable|staging[^./]*)|u_plan[./](command_[^./]*|active_word[^./]*)|u_reset_hub[./](busy|request_bb|request_dsm|u_sync_busy_(bb|dsm)[./]stage2))([^A-Za-z0-9_]|$)}
+
+# Speed grade
+# A faster grade of the block is laid out with these settings and then its
+# own file, flow/grade_NAME.tcl, which changes only what the grade needs.
+set grade [setting_from_env PNR_GRADE ""]
+if {$grade ne ""} {
+    source [file join $root flow grade_$grade.tcl]
+}

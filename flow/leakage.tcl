@@ -1,0 +1,115 @@
+# Leakage recovery on the routed design: threshold voltage back by slack
+#
+# LVT and SLVT cells whose paths keep more setup slack than a round's step go
+# back to RVT, in rounds from the largest step down. The flavours share their
+# footprint and pins, so a swap keeps the cell's place and wires. Several
+# swapped cells can sit on one path, so after each round the cells of every
+# path that fell below the floor go back to their old flavour, until none is
+# left below it. Clock tree cells, the controllers and the ring mux keep
+# their flavour, so the trees' arrivals stay as built.
+
+set setup_floor $leakage_setup_floor
+set hold_floor [expr {min([worst_slack -min], $leakage_hold_floor)}]
+puts [format "Leakage: setup WNS %.1f ps, hold WNS %.1f ps before, floors %.1f and %.1f ps" \
+          [worst_slack -max] [worst_slack -min] $setup_floor $hold_floor]
+
+proc rvt_master {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] all base flavour]} {
+        return ""
+    }
+    set rvt [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$rvt eq "NULL"} {
+        return ""
+    }
+    return $rvt
+}
+
+# Candidates
+set candidates {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set rvt [rvt_master $master]
+    if {$rvt eq "" || [$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [$inst isDoNotTouch] || [regexp $leakage_keep [$inst getName]]} {
+        continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set on_clock 1
+        }
+    }
+    if {!$on_clock} {
+        lappend candidates $inst
+    }
+}
+puts "Leakage: [llength $candidates] LVT and SLVT cells off the clock trees"
+
+# Timer's cells by name, for the pins of each database cell
+set sta_cells {}
+foreach cell [get_cells *] {
+    dict set sta_cells [get_full_name $cell] $cell
+}
+
+proc cell_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects [dict get $::sta_cells [$inst getName]]] {
+        if {[get_property $pin direction] ni {input output}} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Cells of this round on paths below a floor go back to their old flavour.
+# Paths that were below it before the round hold no such cell and stay.
+proc restore_below {delay floor} {
+    upvar swapped swapped
+    set restored 0
+    while 1 {
+        set back 0
+        foreach path [find_timing_paths -path_delay $delay -slack_max $floor \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set inst [[block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+                if {$inst ne "NULL" && [dict exists $swapped $inst]} {
+                    $inst swapMaster [dict get $swapped $inst]
+                    dict unset swapped $inst
+                    incr back
+                }
+            }
+        }
+        if {$back == 0} {
+            return $restored
+        }
+        incr restored $back
+    }
+}
+
+# Rounds
+set swapped_total 0
+foreach step $leakage_steps {
+    set swapped {}
+    foreach inst $candidates {
+        if {[rvt_master [$inst getMaster]] ne ""} {
+            set slack [cell_slack $inst]
+            if {$slack ne "" && $slack > $step} {
+                dict set swapped $inst [$inst getMaster]
+            }
+        }
+    }
+    set tried [dict size $swapped]
+    dict for {inst master} $swapped {
+        $inst swapMaster [rvt_master $master]
+    }
+    set restored [restore_below max $setup_floor]
+    incr restored [restore_below min $hold_floor]
+    incr swapped_total [dict size $swapped]
+    puts [format "Leakage: step %3d ps, %5d cells to RVT, %4d back, setup WNS %.1f ps, hold WNS %.1f ps" \
+              $step $tried $restored [worst_slack -max] [worst_slack -min]]
+}
+puts "Leakage: $swapped_total cells to RVT"
