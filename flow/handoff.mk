@@ -40,7 +40,7 @@ $(HANDOFF_DIR)/rueda_dtx.lef $(HANDOFF_DIR)/rueda_dtx.v $(HANDOFF_SPEF) &: $(HAN
 	echo "layout views: $$(( $$(date +%s) - start )) s"
 
 # Constraints of each mode
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(SDC_FILES) $(HANDOFF_DIR)/spef/rueda_dtx_ss.spef $(HANDOFF_ODB) \
+$(HANDOFF_DIR)/sdc/%.sdc: $(PNR_CONSTRAINTS)/%.sdc $(SDC_FILES) $(HANDOFF_DIR)/spef/rueda_dtx_ss.spef $(HANDOFF_ODB) \
     flow/handoff_constraints.tcl $(FLOW_COMMON)
 	@start=$$(date +%s); \
 	HANDOFF_MODE=$* $(PNR_CMD) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
@@ -62,8 +62,12 @@ $(HANDOFF_DIR)/lib/rueda_dtx_%.lib: $(HANDOFF_DIR)/sdc/timing_views.sdc $(HANDOF
 
 # Checks of the abstract and the timing views against the netlist
 # Each check prints its faults and a closing PASS or FAIL line, and only a
-# PASS line with a zero exit passes.
-handoff-check: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) scripts/check_abstract.tcl scripts/check_timing_views.tcl
+# PASS line with a zero exit passes. With HANDOFF_REFERENCE_LEF the abstract
+# is also held to that of the release whose place it takes in the chip.
+HANDOFF_REFERENCE_LEF ?=
+
+handoff-check: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) scripts/check_abstract.tcl scripts/check_timing_views.tcl \
+    scripts/compare_abstract.py
 	@status=0; \
 	HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  $(CHECK_OPENROAD) scripts/check_abstract.tcl > $(HANDOFF_DIR)/check_abstract.log 2>&1 || status=1; \
@@ -73,4 +77,10 @@ handoff-check: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) scripts/check_a
 	  $(CHECK_STA) scripts/check_timing_views.tcl > $(HANDOFF_DIR)/check_timing_views.log 2>&1 || status=1; \
 	grep -E '^(timing views:|PASS|FAIL|Error)' $(HANDOFF_DIR)/check_timing_views.log; \
 	grep -q '^PASS timing views' $(HANDOFF_DIR)/check_timing_views.log || status=1; \
+	if [ -n "$(HANDOFF_REFERENCE_LEF)" ]; then \
+	  $(PYTHON) scripts/compare_abstract.py $(HANDOFF_LEF) $(HANDOFF_REFERENCE_LEF) \
+	    > $(HANDOFF_DIR)/compare_abstract.log 2>&1 || status=1; \
+	  grep -E '^(reference abstract:|PASS|FAIL|Traceback)' $(HANDOFF_DIR)/compare_abstract.log; \
+	  grep -q '^PASS reference abstract' $(HANDOFF_DIR)/compare_abstract.log || status=1; \
+	fi; \
 	exit $$status

@@ -1,7 +1,7 @@
 # Timing targets that sign-off does not measure, on a layout with clock trees
 #
 #   TARGETS_DEF=build/pnr/X.def [TARGETS_SPEF=X.spef] [DESIGN_JSON=design.json] \
-#     openroad -exit -no_init scripts/targets_timing.tcl
+#     [TARGETS_SDC_DIR=constraints] openroad -exit -no_init scripts/targets_timing.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
@@ -15,6 +15,18 @@ set skew_limit 80.0
 set insertion_limit 420.0
 set controller_limit 130.0
 set tree_limit 290.0
+
+# Mean clock arrival at the registers in func mode, in ps
+# Release 1.1's figures from the integration notes (Clocks). The chip balances
+# the serializer's and the DFE's clocks to them, so every later layout must
+# land within the band.
+set mean_arrival_published {
+    clk_dsm ss 251.7
+    clk_dsm ff 151.0
+    clk_bb ss 225.0
+    clk_bb ff 135.2
+}
+set mean_arrival_band 15.0
 
 set controllers {clk_bb u_occ_bb clk_dsm u_occ_dsm}
 set fifo_syncs {
@@ -33,6 +45,9 @@ proc setting {name default} {
 
 set out_dir [file normalize [setting TARGETS_DIR $root/build/checks/targets]]
 file mkdir $out_dir
+
+# Mode constraints, constraints/ for releases 1.0 and 1.1 or a grade's folder
+set constraints_dir [file normalize [setting TARGETS_SDC_DIR $root/constraints]]
 
 # Results of one session, as figure and error lines
 set results {}
@@ -125,7 +140,8 @@ proc slvt_share {} {
 }
 
 # Arrival of the rising edge of one clock at a pin, in ps
-proc clock_arrival {pin clock min_max} {
+# With upright set, only a rising edge at the clock's source counts.
+proc clock_arrival {pin clock min_max {upright 0}} {
     set best ""
     foreach vertex [$pin vertices] {
         set iterator [$vertex path_iterator rise $min_max]
@@ -133,6 +149,9 @@ proc clock_arrival {pin clock min_max} {
             set path [$iterator next]
             set tag [$path tag]
             if {[string first "(clock prop)" $tag] < 0 || [lindex $tag 3] ne $clock} {
+                continue
+            }
+            if {$upright && [lindex $tag 4] ne "^"} {
                 continue
             }
             set arrival [expr {[$path arrival] * 1e12}]
@@ -283,6 +302,53 @@ proc fast_trees {mode} {
     }
 }
 
+# Mean arrival of a fast clock at its registers in func
+# Each rising-edge register counts with the midpoint of its early and late
+# arrival after the clock's rising edge. Macros are left out, and so are cells
+# whose outputs carry a clock (clock gates, dividers), because the tree
+# treats them as its own cells rather than as sinks. Like the other func
+# figures it is timed with the flow's constraints, and on the layouts of
+# releases 1.0 and 1.1 it comes within 2 ps of sign-off's own figures.
+proc mean_arrival {clock} {
+    set edge [expr {[lindex [[lindex [get_clocks $clock] 0] waveform] 0] * 1e12}]
+    set total 0.0
+    set registers 0
+    set unclocked 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::macros} {
+            continue
+        }
+        set drives_clock 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} {
+            continue
+        }
+        set early [clock_arrival $pin $clock min 1]
+        set late [clock_arrival $pin $clock max 1]
+        if {$early eq "" || $late eq ""} {
+            incr unclocked
+            continue
+        }
+        set total [expr {$total + ($early + $late) / 2.0 - $edge}]
+        incr registers
+    }
+    if {$registers == 0} {
+        fault "$clock: no rising-edge register sees $clock in func"
+        return
+    }
+    if {$unclocked} {
+        fault "$clock: $unclocked rising-edge registers see no rising $clock edge in func"
+        return
+    }
+    figure ${clock}_mean_registers $registers
+    figure ${clock}_mean_arrival_ps [format %.1f [expr {$total / $registers}]]
+}
+
 # scan_clk into both fast trees in shift, reported without a limit
 proc shift_trees {} {
     foreach {clock controller} $::controllers {
@@ -394,29 +460,34 @@ proc gray_skew {mode} {
 }
 
 # One mode at one corner, in a session of its own
-proc run_session {mode corner def_file dsm_ps} {
+proc run_session {mode corner def_file dsm_ps bb_ps} {
     read_corner $corner
     read_layout $def_file
-    set sdc_file $::root/constraints/$mode.sdc
+    set sdc_file $::constraints_dir/$mode.sdc
     # In func.sdc test_mode is held at 0, which makes each controller's clock
     # gate enable a constant 1, and OpenSTA then passes no rising edge through
     # the gate. The flow's constraints leave the test pins free and time the
     # same cells and wires, so func is measured from them.
     if {$mode eq "func"} {
-        set sdc_file $::root/constraints/flow.sdc
+        set sdc_file $::constraints_dir/flow.sdc
     }
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 
-    # The constraints keep the committed clk_dsm period, which a
-    # configuration does not change. The figures are timed at that period, so
-    # a configured period that differs is noted beside them.
-    set sdc_clock [get_clocks -quiet clk_dsm]
-    if {$sdc_clock ne ""} {
-        set sdc_dsm_ps [format %.1f [get_property $sdc_clock period]]
-        if {$sdc_dsm_ps != $dsm_ps} {
-            set text "the constraints time clk_dsm at $sdc_dsm_ps ps, the configuration gives $dsm_ps ps"
-            lappend ::results [list note $text]
+    # Periods against the configuration
+    # A configuration at other clocks needs the constraints of its own grade,
+    # or every figure here would be timed at the wrong periods.
+    foreach {clock configured} [list clk_dsm $dsm_ps clk_bb $bb_ps] {
+        set sdc_clock [get_clocks -quiet $clock]
+        if {$sdc_clock eq ""} {
+            lappend ::results [list period "[file tail $sdc_file] creates no $clock"]
+            continue
+        }
+        set sdc_ps [format %.1f [get_property $sdc_clock period]]
+        if {$sdc_ps != $configured} {
+            set text "[file tail [file dirname $sdc_file]]/[file tail $sdc_file] times $clock at $sdc_ps ps,"
+            append text " the configuration gives $configured ps"
+            lappend ::results [list period $text]
         }
     }
 
@@ -438,6 +509,9 @@ proc run_session {mode corner def_file dsm_ps} {
     }
     if {$mode eq "func"} {
         ring_tree
+        foreach {clock controller} $::controllers {
+            mean_arrival $clock
+        }
     }
     # In capture the pointers do not cross, so the figure there is for
     # information. It reads the same wires when func mode cannot be timed.
@@ -476,7 +550,7 @@ proc expected_figures {mode} {
     set figures {clk_bb_insertion_ps clk_dsm_insertion_ps}
     if {$mode eq "func"} {
         lappend figures u_chan_a.u_fifo.u_sync_wr_gray_skew_ps u_chan_b.u_fifo.u_sync_rd_gray_skew_ps \
-            clk_ring_insertion_ps
+            clk_ring_insertion_ps clk_bb_mean_arrival_ps clk_dsm_mean_arrival_ps
     }
     return $figures
 }
@@ -484,21 +558,42 @@ proc expected_figures {mode} {
 proc main {} {
     # A session started by this script for one mode and corner
     if {[setting TARGETS_SESSION ""] ne ""} {
-        lassign [split $::env(TARGETS_SESSION) ,] mode corner def_file result_file dsm_ps
-        if {[catch {run_session $mode [string toupper $corner] $def_file $dsm_ps} message]} {
+        lassign [split $::env(TARGETS_SESSION) ,] mode corner def_file result_file dsm_ps bb_ps
+        if {[catch {run_session $mode [string toupper $corner] $def_file $dsm_ps $bb_ps} message]} {
             fault "$mode $corner: $message"
         }
         write_results $result_file
         return 0
     }
 
-    # One clk_dsm period of the configuration bounds the Gray pointer skew
+    # Configured periods
+    # One clk_dsm period bounds the Gray pointer skew.
     set design_json [setting DESIGN_JSON $::root/design.json]
-    if {[catch {exec python3 $::root/tests/clock_periods.py $design_json 2>@1} dsm_ns]} {
-        puts "TARGETS FAIL: [lindex [split $dsm_ns \n] 0]"
+    set reader {
+import sys
+sys.path.insert(0, sys.argv[1])
+import clock_periods
+try:
+    print(*clock_periods.read(sys.argv[2]))
+except clock_periods.PeriodError as error:
+    sys.exit(str(error))
+}
+    if {[catch {exec python3 -c $reader $::root/tests $design_json 2>@1} periods]} {
+        puts "TARGETS FAIL: [lindex [split $periods \n] 0]"
         return 1
     }
+    lassign $periods dsm_ns bb_ns
     set ::gray_skew_limit [format %.1f [expr {1000.0 * $dsm_ns}]]
+    set bb_ps [format %.1f [expr {1000.0 * $bb_ns}]]
+
+    foreach mode {flow capture shift} {
+        if {![file exists $::constraints_dir/$mode.sdc]} {
+            puts "TARGETS FAIL: no $mode.sdc in $::constraints_dir"
+            return 1
+        }
+    }
+    puts "constraints $::constraints_dir"
+    set ::env(TARGETS_SDC_DIR) $::constraints_dir
 
     set def_file [find_layout]
     if {$def_file eq "" || ![file exists $def_file]} {
@@ -520,7 +615,7 @@ proc main {} {
         set result_file $::out_dir/$mode.$corner.txt
         set log_file $::out_dir/$mode.$corner.log
         file delete -force $result_file
-        set ::env(TARGETS_SESSION) "$mode,$corner,$layout_copy,$result_file,$::gray_skew_limit"
+        set ::env(TARGETS_SESSION) "$mode,$corner,$layout_copy,$result_file,$::gray_skew_limit,$bb_ps"
         set status [catch {exec [info nameofexecutable] -threads 4 -exit -no_init $::script > $log_file 2>@1}]
         unset ::env(TARGETS_SESSION)
         if {![file exists $result_file]} {
@@ -544,20 +639,28 @@ proc main {} {
         lappend all [list $mode $corner $session]
     }
 
+    # Bands of the mean arrivals, at func's corners
+    set bands {}
+    foreach {clock corner published} $::mean_arrival_published {
+        dict set bands ${clock}_mean_arrival_ps,$corner \
+            [list [expr {$published - $::mean_arrival_band}] [expr {$published + $::mean_arrival_band}]]
+    }
+
     # Report
+    # Every session finds the same period mismatch, so each is listed once.
     set failures 0
-    set notes {}
+    set mismatches {}
     set report [open $::out_dir/targets.txt w]
-    set header [format "%-48s %-8s %-7s %10s %8s  %s" figure mode corner value limit result]
+    set header [format "%-48s %-8s %-7s %10s %13s  %s" figure mode corner value limit result]
     puts $header
     puts $report $header
     foreach entry $all {
         lassign $entry mode corner session
         foreach line $session {
             lassign $line kind name value
-            if {$kind eq "note"} {
-                if {$name ni $notes} {
-                    lappend notes $name
+            if {$kind eq "period"} {
+                if {$name ni $mismatches} {
+                    lappend mismatches $name
                 }
                 continue
             }
@@ -576,23 +679,34 @@ proc main {} {
                         set result FAIL
                         incr failures
                     }
+                } elseif {$mode eq "func" && [dict exists $bands $name,$corner]} {
+                    lassign [dict get $bands $name,$corner] low high
+                    set limit [format "%.1f..%.1f" $low $high]
+                    if {$value >= $low && $value <= $high} {
+                        set result pass
+                    } else {
+                        set result FAIL
+                        incr failures
+                    }
                 }
-                set text [format "%-48s %-8s %-7s %10s %8s  %s" $name $mode $corner $value $limit $result]
+                set text [format "%-48s %-8s %-7s %10s %13s  %s" $name $mode $corner $value $limit $result]
             }
             puts $text
             puts $report $text
         }
     }
-    foreach text $notes {
-        puts "NOTE $text"
-        puts $report "NOTE $text"
+    foreach text $mismatches {
+        puts "ERROR period: $text"
+        puts $report "ERROR period: $text"
+        incr failures
     }
     close $report
     if {$failures} {
         puts "TARGETS FAIL: $failures of the timing targets failed or could not be measured ([file tail $def_file])"
         return 1
     }
-    puts "TARGETS PASS: SLVT share, fast trees, scan_clk latency and Gray pointer skew ([file tail $def_file])"
+    puts "TARGETS PASS: periods, SLVT share, fast trees, mean arrivals, scan_clk latency and Gray pointer skew\
+        ([file tail $def_file])"
     return 0
 }
 

@@ -1,7 +1,7 @@
 # SDF of the routed netlist at one corner, from the layout's extracted parasitics
 #
 #   SDF_CORNER=SS SDF_NETLIST=build/pnr/final.v SDF_SPEF=build/pnr/final.spef \
-#     SDF_FILE=X.sdf sta -threads 4 -no_init -exit scripts/write_sdf.tcl
+#     SDF_FILE=X.sdf [TARGETS_SDC_DIR=constraints] sta -threads 4 -no_init -exit scripts/write_sdf.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,7 +14,15 @@ foreach name {SDF_CORNER SDF_NETLIST SDF_SPEF SDF_FILE} {
     }
 }
 set corner [string toupper $::env(SDF_CORNER)]
-foreach file_name [list $::env(SDF_NETLIST) $::env(SDF_SPEF)] {
+
+# Flow constraints of the configuration, constraints/ or a grade's folder
+set constraints_dir $root/constraints
+if {[info exists ::env(TARGETS_SDC_DIR)] && $::env(TARGETS_SDC_DIR) ne ""} {
+    set constraints_dir [file normalize $::env(TARGETS_SDC_DIR)]
+}
+set sdc_file $constraints_dir/flow.sdc
+
+foreach file_name [list $::env(SDF_NETLIST) $::env(SDF_SPEF) $sdc_file] {
     if {![file exists $file_name]} {
         puts "SDF FAIL: no file $file_name"
         exit 1
@@ -41,7 +49,10 @@ link_design rueda_dtx
 # The flow's constraints leave test_mode and scan_en free, so the arcs of both
 # sides of the controllers' output gates get delays and slews. Clocks are
 # propagated, or the tree's cells would see the ideal clock's zero slew.
-read_sdc $root/constraints/flow.sdc
+read_sdc $sdc_file
+foreach clock {clk_dsm clk_bb} {
+    puts [format "%s period in %s: %.1f ps" $clock [file tail $constraints_dir]/flow.sdc [get_property [get_clocks $clock] period]]
+}
 set_propagated_clock [all_clocks]
 
 read_spef $::env(SDF_SPEF)
