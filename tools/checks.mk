@@ -31,7 +31,7 @@ checks: check-occ check-scan check-xprop check-targets
 # delays and with the layout's SDF at SS and FF
 check-occ: $(CHECK_SIM_INPUTS) scripts/write_sdf.tcl tests/occ/occ_setup.py tests/occ/occ_tb.sv tests/occ/occ_monitor.sv
 	OCC_WORK=$(CHECKS_DIR)/occ OCC_SS_SDF=$(OCC_SS_SDF) OCC_FF_SDF=$(OCC_FF_SDF) DESIGN_JSON=$(DESIGN_JSON) \
-	  tools/sim_occ.sh $(OCC_NETLIST) $(OCC_DEF) $(OCC_SPEF)
+	  TARGETS_SDC_DIR=$(TARGETS_SDC_DIR) tools/sim_occ.sh $(OCC_NETLIST) $(OCC_DEF) $(OCC_SPEF)
 
 # Every scan chain of the stitched netlist, before and after a capture
 check-scan: $(CHECK_SIM_INPUTS) tests/scan/scan_setup.py tests/scan/scan_tb.sv
@@ -45,8 +45,12 @@ check-xprop: tests/xprop/xprop_tb.sv tests/clock_periods.py $(XPROP_RTL)
 	XPROP_WORK=$(CHECKS_DIR)/xprop DESIGN_JSON=$(DESIGN_JSON) tools/sim_xprop.sh $(XPROP_RTL)
 
 # Timing targets on the layout with clock trees
+# The mode constraints come from TARGETS_SDC_DIR, which check-occ's SDF reads
+# too. A grade names its own folder (constraints/g12).
+TARGETS_SDC_DIR ?= constraints
+
 check-targets: scripts/targets_timing.tcl tests/clock_periods.py
 	mkdir -p $(CHECKS_DIR)
 	TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_DIR=$(CHECKS_DIR)/targets DESIGN_JSON=$(DESIGN_JSON) \
-	  openroad -no_splash -exit -no_init scripts/targets_timing.tcl > $(CHECKS_DIR)/targets.log 2>&1; \
+	  TARGETS_SDC_DIR=$(TARGETS_SDC_DIR) openroad -no_splash -exit -no_init scripts/targets_timing.tcl > $(CHECKS_DIR)/targets.log 2>&1; \
 	  status=$$?; tail -1 $(CHECKS_DIR)/targets.log; exit $$status
