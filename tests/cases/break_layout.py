@@ -14,6 +14,12 @@ Faults:
                   skew is about a nanosecond (the layout must be one with
                   clock trees and no routing; scripts/targets_timing.tcl must
                   fail on it)
+  slow-dsm-tree   the clk_dsm tree starts behind a chain of 2 buffers placed
+                  on u_occ_dsm's output gate, which delays every clk_dsm
+                  register by the chain, so the mean clk_dsm arrival leaves
+                  its band (scripts/targets_timing.tcl must fail on it; the
+                  root net keeps its name and wires, so the layout's SPEF
+                  still applies, with a warning that the gate left the net)
   narrow-die      the east edge of the die moves 2.592 um west, which leaves
                   a die of 1.583:1 off centre round its core
                   (scripts/check_layout.py must fail on it)
@@ -72,6 +78,32 @@ def slow_gray_bit(text):
     return components + "\nNETS " + nets
 
 
+def slow_dsm_tree(text):
+    components, nets = text.split("\nNETS ", 1)
+    match = re.search(r"^\s*- (u_occ_dsm[./]\S+) AO22\S+ \+ PLACED \( (-?\d+) (-?\d+) \)", components, re.M)
+    if not match:
+        raise SystemExit("no output gate of u_occ_dsm")
+    gate, x, y = match.groups()
+    gate_pin = "( %s Y )" % gate
+    if nets.count(gate_pin) != 1:
+        raise SystemExit("the output of %s is on %d nets" % (gate, nets.count(gate_pin)))
+
+    # The root net keeps its name and wires, with the chain's last buffer as its driver
+    length = 2
+    buffers = ["    - broken_dsm_%d_buf BUFx4_ASAP7_75t_R + PLACED ( %s %s ) N ;" % (index, x, y)
+               for index in range(length)]
+    drivers = [gate_pin] + ["( broken_dsm_%d_buf Y )" % index for index in range(length - 1)]
+    chain = ["    - broken_dsm_%d %s ( broken_dsm_%d_buf A ) + USE CLOCK ;" % (index, driver, index)
+             for index, driver in enumerate(drivers)]
+    nets = nets.replace(gate_pin, "( broken_dsm_%d_buf Y )" % (length - 1))
+    nets = nets.replace("\nEND NETS", "\n" + "\n".join(chain) + "\nEND NETS", 1)
+    nets = re.sub(r"^(\d+) ;", lambda m: "%d ;" % (int(m.group(1)) + length), nets, count=1)
+    components = components.replace("\nEND COMPONENTS", "\n" + "\n".join(buffers) + "\nEND COMPONENTS", 1)
+    components = re.sub(r"^COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) + length),
+                        components, count=1, flags=re.M)
+    return components + "\nNETS " + nets
+
+
 def narrow_die(text):
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -83,6 +115,7 @@ def narrow_die(text):
 
 
 FAULTS = {"all-slvt": all_slvt, "early-register": early_register, "slow-gray-bit": slow_gray_bit,
+          "slow-dsm-tree": slow_dsm_tree,
           "narrow-die": narrow_die}
 
 
