@@ -16,8 +16,8 @@ PNR_CONSTRAINTS ?= constraints
 PNR_GRADE ?=
 SDC_FILES := $(wildcard constraints/*.sdc) $(if $(PNR_GRADE),$(wildcard $(PNR_CONSTRAINTS)/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl \
-  $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl flow/reference_pins.tcl flow/leakage.tcl $(wildcard flow/spares.tcl) \
-    grade/release_1_1_pins.txt)
+  $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl flow/reference_pins.tcl flow/spares.tcl grade/release_1_1_pins.txt)
+ECO_STAGE_FILES := $(if $(PNR_GRADE),flow/leakage.tcl)
 PYTHON ?= python3
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
@@ -75,7 +75,7 @@ $(PNR_DIR)/8_global_route.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl $(FLOW
 $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_global_route.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call run_stage,route,9_route)
 
-$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_STAGE_FILES) $(SDC_FILES)
 	$(call run_stage,eco,10_eco)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -115,8 +115,9 @@ check-layout: $(PNR_DIR)/$(CHECK_STAGE).odb scripts/check_layout.py
 IMAGE_STAGE ?= final
 IMAGE_WIDTH ?= 1200
 IMAGE_FILE ?= $(PNR_DIR)/$(IMAGE_STAGE).png
+IMAGE_OPTIONS ?=
 layout-image: $(PNR_DIR)/$(IMAGE_STAGE).odb flow/image.py flow/settings.tcl
-	$(PYTHON_KLAYOUT) flow/image.py --settings flow/settings.tcl --width $(IMAGE_WIDTH) \
+	$(PYTHON_KLAYOUT) flow/image.py --settings flow/settings.tcl --width $(IMAGE_WIDTH) $(IMAGE_OPTIONS) \
 	  $(PNR_DIR)/$(IMAGE_STAGE).def $(IMAGE_FILE)
 
 # Sign-off's early checks on the placed database

@@ -1,5 +1,8 @@
 # Release 1.2, the 1.2 GHz grade: what differs from releases 1.0 and 1.1
 
+# Spare cells for later metal-only changes
+set spare_cells [setting_from_env PNR_SPARE_CELLS 1]
+
 # Leakage recovery
 # LVT and SLVT cells go back to RVT where their paths keep the slack, in
 # rounds from 150 ps of slack down to 25. A round's swaps on any path that

@@ -17,6 +17,8 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DOMAIN_COLOURS = {"clk_bb": "#1f5fd0", "clk_dsm": "#e0501a"}
 ROUTING_COLOUR = "#dcdcdc"
 TABLE_COLOURS = ("#a6d4ae", "#2e6b3a")
+SPARE_COLOURS = ("#f5c400", "#000000")
+SPARE_MARKER_SIZE = 2.0
 FIFO_COLOURS = ("#c6a2dc", "#5b2478")
 INK = "#000000"
 PAPER = "#ffffff"
@@ -294,6 +296,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
+    parser.add_argument("--spares", help="name prefix of spare cells, which are marked")
     parser.add_argument("def_file")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -363,6 +366,7 @@ def main():
     fifo_layer = picture.layer(*FIFO_COLOURS, width=2)
     controller_layers = {port: picture.layer(tint(colour), INK, width=3) for port, colour in DOMAIN_COLOURS.items()}
     cell_layers = {port: picture.layer(colour, INK) for port, colour in DOMAIN_COLOURS.items()}
+    spare_layer = picture.layer(*SPARE_COLOURS, width=2)
     boundary_layer = picture.layer(INK)
     target = db.DBox(die.left - MARGIN, die.bottom - FOOTER, die.right + MARGIN, die.top + HEADER)
     labels = Labels(picture, [INK, *DOMAIN_COLOURS.values()], target.width() / arguments.width)
@@ -399,6 +403,17 @@ def main():
             position, align = db.DPoint(box.left - 1.0, box.bottom - 1.0), "right"
         labels.add(f"{port} controller", position, DOMAIN_COLOURS[port], align)
 
+    # Spare cells
+    caption = "squares: clock tree cells, coloured lines: their nets, grey: other routing"
+    if arguments.spares:
+        spares = [name for name in masters if name.startswith(arguments.spares)]
+        if not spares:
+            sys.exit(f"image: no cell named {arguments.spares}* in the layout")
+        for name in spares:
+            spare_layer.insert(square(boxes[name].center(), SPARE_MARKER_SIZE))
+        caption = "yellow squares: spare cells, " + caption
+        print(f"image: {len(spares)} spare cells marked")
+
     # Boundary, dashed from the core's south edge into the header
     dash = 2.0
     end = die.top + HEADER - MARGIN
@@ -408,8 +423,7 @@ def main():
         y += 2 * dash
     labels.add(west, db.DPoint(boundary - 1.5, die.top + HEADER / 2), DOMAIN_COLOURS[west], "right")
     labels.add(east, db.DPoint(boundary + 1.5, die.top + HEADER / 2), DOMAIN_COLOURS[east], "left")
-    labels.add("squares: clock tree cells, coloured lines: their nets, grey: other routing",
-               db.DPoint(die.left, die.bottom - FOOTER / 2), align="left", size=CAPTION_SIZE, paper=False)
+    labels.add(caption, db.DPoint(die.left, die.bottom - FOOTER / 2), align="left", size=CAPTION_SIZE, paper=False)
 
     height = picture.save(arguments.output, target, arguments.width)
     print(f"image: wrote {arguments.output}, {arguments.width} x {height} pixels, "

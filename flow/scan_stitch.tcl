@@ -50,10 +50,11 @@ proc clock_sources {net} {
     return $source_memo($name)
 }
 
+# Spare flops, named spare_*, stay off the chains with their scan pins tied.
 set domains {}
 set unclear {}
 foreach inst [[block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clocks {}

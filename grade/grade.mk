@@ -11,7 +11,7 @@ G12_PNR_DIR ?= $(G12_BUILD)/pnr
 G12_CHECKS_DIR ?= $(G12_BUILD)/checks
 
 .PHONY: g12-design g12-synth g12-floorplan g12-global-place g12-place g12-cts g12-global-route \
-        g12-route g12-gds g12-pins g12-checks g12-image g12-handoff signoff-g12 release-g12 ci-g12 ci-g12-place
+        g12-route g12-gds g12-pins g12-check-spares g12-spares-fault g12-checks g12-image g12-handoff signoff-g12 release-g12 ci-g12 ci-g12-place
 
 # Design description
 # Release 1.1's patched copy with the grade's clocks, which come from the
@@ -40,6 +40,21 @@ g12-synth: $(G12_DESIGN_JSON)
 g12-floorplan g12-global-place g12-place g12-cts g12-global-route g12-route g12-gds: $(G12_DESIGN_JSON)
 	$(G12_MAKE) $(patsubst g12-%,%,$@)
 
+# Spare cells
+# The check reads a stage's DEF, by default the final one, and a copy of it
+# without the ring's spare flops must fail it.
+G12_SPARES_STAGE ?= final
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --spares flow/spares.tcl --def
+
+g12-check-spares: scripts/check_spares.py flow/spares.tcl
+	$(CHECK_SPARES) $(G12_PNR_DIR)/$(G12_SPARES_STAGE).def
+
+g12-spares-fault: scripts/check_spares.py tests/cases/strip_ring_spares.py
+	mkdir -p $(G12_BUILD)/spares-fault
+	$(PYTHON) tests/cases/strip_ring_spares.py $(G12_PNR_DIR)/$(G12_SPARES_STAGE).def \
+	  $(G12_BUILD)/spares-fault/no_ring_spares.def
+	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_ring_spares.def
+
 # Pins of release 1.1
 # The grade's flow places its pins from this committed table. g12-pins writes
 # it from 1.1's final DEF, and the grade's checks compare the two.
@@ -59,11 +74,13 @@ g12-checks: $(G12_DESIGN_JSON) $(ECO_PNR_DIR)/final.odb
 	$(CHECK_LAYOUT:--def=--crossing-launch '$(ECO_CROSSING_LAUNCH)' --def) $(G12_PNR_DIR)/final.def \
 	  > $(G12_CHECKS_DIR)/layout.log 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN)' $(G12_CHECKS_DIR)/layout.log; tail -1 $(G12_CHECKS_DIR)/layout.log; \
+	$(MAKE) --no-print-directory g12-check-spares || status=1; \
+	$(MAKE) --no-print-directory g12-spares-fault || status=1; \
 	exit $$status
 
-# Picture of the grade's layout
+# Picture of the grade's layout, with the spare cells marked
 g12-image: $(G12_DESIGN_JSON)
-	$(G12_MAKE) layout-image
+	$(G12_MAKE) layout-image IMAGE_OPTIONS="--spares spare_"
 
 # Sign-off of the grade
 # The layout is built first, then the whole sign-off and the project's checks
@@ -88,6 +105,7 @@ ci-g12: $(G12_DESIGN_JSON)
 
 ci-g12-place: $(G12_DESIGN_JSON)
 	$(G12_MAKE) ci-place
+	$(MAKE) --no-print-directory g12-check-spares G12_SPARES_STAGE=5_scan_stitch
 
 # Hand-off views of the grade
 # A third pass of the hand-off rules, whose abstract is also compared with

@@ -454,7 +454,9 @@ def main():
         check.expect("scan_balance", spread <= float(settings["scan_balance"]),
                      f"chain lengths {min(lengths)} to {max(lengths)}, spread {100 * spread:.1f}% "
                      f"(at most {100 * float(settings['scan_balance']):.0f}%), chains by domain {dict(per_domain)}")
-    flops = {name for name, value in design["components"].items() if value[0].startswith("SDFH")}
+    # Spare flops stay off the chains
+    flops = {name for name, value in design["components"].items()
+             if value[0].startswith("SDFH") and not name.startswith("spare_")}
     stitched = {flop for chain in chains for flop in chain[1]}
     check.expect("scan_chains", flops == stitched, f"{len(stitched)} of {len(flops)} scan flops on a chain")
 

@@ -1,0 +1,226 @@
+Spare cells
+===========
+
+Release 1.2 is a new layout on a new mask set, so it carries spare cells for
+later metal-only fixes. The spares sit in small clusters spread over the
+standard-cell area, one cluster to a tile of about 21 um, so that a fix finds
+a gate and a flop of the right clock domain near the logic it mends. Every
+spare input is tied through a tie cell of its cluster and every output is left
+open. The clusters are made and placed by the spare cell step of the layout
+flow (``flow/spares.tcl``), right after global placement, and
+``scripts/check_spares.py`` measures them in any later DEF.
+
+Releases 1.0 and 1.1 have no spares. The step runs only when ``spare_cells``
+is 1, which the grade's settings file sets for release 1.2.
+
+Cluster contents
+----------------
+
+The kit has no 2:1 mux, so the cluster builds one from an AO22 and an
+inverter of its own on the select, as the ring mux does. The inverter's output
+is wired to the AO22 already, which leaves the mux with three tied inputs,
+the two data inputs and the select (the inverter's input and B2). All gates
+are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs tied to
+   * - ``spare_N_nand``
+     - NAND2x1
+     - high
+   * - ``spare_N_nor``
+     - NOR2x1
+     - low
+   * - ``spare_N_xor``
+     - XOR2x1
+     - low
+   * - ``spare_N_ao21``
+     - AO21x1
+     - low
+   * - ``spare_N_inv``
+     - INVx1
+     - low
+   * - ``spare_N_buf``
+     - BUFx2
+     - low
+   * - ``spare_N_mux``, ``spare_N_mux_select``
+     - AO22x1 and INVx1, a 2:1 mux
+     - low (A1, B1 and the select)
+   * - ``spare_N_flop_CLOCK``
+     - SDFHx1, one for each domain the cluster serves
+     - low (D, SI and SE)
+   * - ``spare_N_tie_low``, ``spare_N_tie_high``
+     - TIELOx1 and TIEHIx1
+     - none
+
+The NAND2's inputs are tied high so that each cluster offers both constants
+to a fix, which takes a constant from its own cluster by moving one wire. The
+tie nets are ``spare_N_tie_low`` and ``spare_N_tie_high``, and the mux select
+net is ``spare_N_mux_select_n``. Every spare instance and net starts with
+``spare_``, which is how the scan stitcher and the checks tell them apart.
+
+Gates, tie cells and their three nets are dont_touch, so that tie fanout
+repair, design repair and timing repair leave them as placed. The flops are
+not, because the clock tree builder stops on a dont_touch flop when it moves
+the clock pin onto a leaf buffer. Note that a fix must clear dont_touch on the
+gate and on the tie net before it changes their connections.
+
+Placement
+---------
+
+The core (229.8 x 144.7 um) is cut into 11 x 7 tiles of 20.9 x 20.7 um,
+the fewest whose sides stay within the 21.6 um pitch. A tile with logic in it
+gets a cluster at its logic cell nearest the tile centre, so that clusters
+keep off the macros and their halos and land where rows are. The cluster's
+cells are put side by side in one row, centred there, and legalized with the
+rest in the placement stage.
+
+The reach is 25 um, as the Manhattan distance between cell centres, from
+every logic cell to the centre of its nearest cluster (the mean of the
+centres of its gates and flops). In a tile of side p with a
+cluster at its centre, the farthest cell is at a corner, p/2 + p/2 = p away.
+The step places for 22 um, the reach less a 3 um margin for legalization and
+for the cells that repair and the clock trees add later. A pitch of 21.6 um
+(80 rows) keeps a full tile within 22 um. Tiles cut by a macro pull their
+cluster away from the centre, so after the tiles the step adds a cluster at
+any logic cell or signal pin still farther than 22 um, and repeats until none
+is left. Pins count because placement puts the port
+buffers right beside them, at the edge of the core.
+
+Flops and clocks
+----------------
+
+Each cluster holds a flop of the domain whose region it sits in, clk_bb or
+clk_dsm, whichever has more registers in the tile around the cluster. The
+same 25 um reach holds from every register to the nearest spare flop of its
+own domain, and the step places for 22 um again. Where a register of any
+domain is farther than that, the cluster nearest to it takes one more flop of
+that domain, which puts clk_dsm flops into clk_bb clusters along the boundary
+and gives the clusters near the ring registers their clk_ring flops.
+
+A spare flop takes the clock net of the nearest scan flop of its domain whose
+clock net is not driven by a clock gate, directly or through buffers. In this
+design each domain has one such register clock net at global placement,
+behind the output gate of ``u_occ_dsm`` or ``u_occ_bb``, or behind
+``u_ring_mux``. The clock tree is then built over the spare flops like over
+any other sink.
+
+Scan
+----
+
+The spare flops are scan flops (SDFHx1) outside the chains, with D, SI and SE
+tied low. The scan stitcher leaves every ``spare_*`` flop out, and the layout
+check leaves them out of its rule that every scan flop is on a chain. The
+chains are therefore the same as in a layout without spares, and the scan
+flush does not see the spare flops. A scan flop was chosen over a plain flop
+so that a fix that puts a spare flop to use can also join it to a chain with
+metal alone, by moving SI and SE off the tie net onto the chain and
+``scan_en``. Such a fix changes that chain's length and inversion, which the
+scan flush traces again from the netlist. The spare cells have no tested
+faults, since their outputs are open.
+
+Figures
+-------
+
+The figures come from a layout of the grade built with the spares through
+every stage to the final DEF. Timing met its targets there, the chains passed
+the scan flush, and the layout check and the spare cell check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clusters (76 tiles and 2 added for the reach)
+     - 78
+   * - spare gates, the mux's inverter included
+     - 624
+   * - spare flops (clk_dsm, clk_bb, clk_ring)
+     - 90 (44, 39, 7)
+   * - spare cells, tie cells not counted
+     - 714, 0.95% of the cells at global placement and 0.90% at the end
+   * - tie cells
+     - 156
+
+Ten clusters hold more than one flop. The ring's flops sit in the clusters
+round the two ring nodes and the ring's reset synchronizer, from south to
+north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Flops
+   * - 15
+     - 98.2, 33.5
+     - clk_bb, clk_ring
+   * - 26
+     - 97.3, 53.5
+     - clk_bb, clk_ring
+   * - 27
+     - 118.1, 53.7
+     - clk_bb, clk_dsm, clk_ring
+   * - 37
+     - 97.4, 74.2
+     - clk_bb, clk_dsm
+   * - 38
+     - 118.1, 74.3
+     - clk_bb, clk_dsm
+   * - 48
+     - 97.3, 94.7
+     - clk_bb, clk_ring
+   * - 49
+     - 117.9, 95.2
+     - clk_bb, clk_dsm, clk_ring
+   * - 60
+     - 118.3, 115.5
+     - clk_bb, clk_ring
+   * - 61
+     - 139.2, 115.8
+     - clk_bb, clk_dsm
+   * - 71
+     - 139.1, 135.9
+     - clk_dsm, clk_ring
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest distance in the final DEF
+     - Value
+     - Reach
+   * - logic cell to cluster
+     - 20.9 um
+     - 25 um
+   * - clk_dsm register to clk_dsm spare flop
+     - 21.0 um
+     - 25 um
+   * - clk_bb register to clk_bb spare flop
+     - 20.1 um
+     - 25 um
+   * - clk_ring register to clk_ring spare flop
+     - 21.5 um
+     - 25 um
+
+The spares need no entry in the sign-off configuration or the pending list.
+
+Check
+-----
+
+``scripts/check_spares.py`` reads a DEF with the kit's LEFs and the reach,
+prefix and share from the spare cell step, and prints the two largest
+distances of each kind. It fails when a distance is over the reach, when the
+spares are under 0.5% of the placed cells, when a spare input is not tied
+within its cluster, when a spare flop has no functional clock or takes it
+from a clock gate, when a domain has registers and no spare flop, and when
+there is no spare or the DEF cannot be read::
+
+    python3 scripts/check_spares.py --settings flow/settings.tcl --spares flow/spares.tcl \
+      --def build/g12/pnr/final.def
+
+``tests/cases/strip_ring_spares.py`` removes the clk_ring spare flops from a
+DEF, and the check must fail on the result, which it did on the final DEF
+above (``clk_ring has 700 registers and no spare flop``).
