@@ -3,15 +3,30 @@
 # LVT and SLVT cells whose paths keep more setup slack than a round's step go
 # back to RVT, in rounds from the largest step down. The flavours share their
 # footprint and pins, so a swap keeps the cell's place and wires. Several
-# swapped cells can sit on one path, so after each round the cells of every
-# path that fell below the floor go back to their old flavour, until none is
-# left below it. Clock tree cells, the controllers and the ring mux keep
-# their flavour, so the trees' arrivals stay as built.
+# swapped cells can sit on one path, so after each round the swapped cells of
+# every path below a floor go back to their old flavour, until no such path
+# holds one. Clock tree cells, the controllers and the ring mux keep their
+# flavour, so the trees' arrivals stay as built.
+
+# Every scene counts, the sign-off modes' too, because a command that names
+# no scene times the first scene of the flow's mode alone.
+set leakage_scenes [lmap scene [get_scenes] {get_name $scene}]
+
+proc worst_of_scenes {delay} {
+    set worst ""
+    foreach scene $::leakage_scenes {
+        set slack [worst_slack -$delay -scene $scene]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
 
 set setup_floor $leakage_setup_floor
-set hold_floor [expr {min([worst_slack -min], $leakage_hold_floor)}]
+set hold_floor [expr {min([worst_of_scenes min], $leakage_hold_floor)}]
 puts [format "Leakage: setup WNS %.1f ps, hold WNS %.1f ps before, floors %.1f and %.1f ps" \
-          [worst_slack -max] [worst_slack -min] $setup_floor $hold_floor]
+          [worst_of_scenes max] [worst_of_scenes min] $setup_floor $hold_floor]
 
 proc rvt_master {master} {
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] all base flavour]} {
@@ -65,20 +80,22 @@ proc cell_slack {inst} {
     return $worst
 }
 
-# Cells of this round on paths below a floor go back to their old flavour.
-# Paths that were below it before the round hold no such cell and stay.
+# Swapped cells on paths below a floor go back to their old flavour and keep
+# it, whichever round swapped them: a swap also loads the nets that it sits
+# on, so a round can push a path that holds only earlier swaps below the
+# floor. Paths that were below a floor before recovery hold no swapped cell.
 proc restore_below {delay floor} {
-    upvar swapped swapped
     set restored 0
     while 1 {
         set back 0
-        foreach path [find_timing_paths -path_delay $delay -slack_max $floor \
+        foreach path [find_timing_paths -path_delay $delay -slack_max $floor -scenes $::leakage_scenes \
                           -group_path_count 10000 -endpoint_path_count 1] {
             foreach point [get_property $path points] {
                 set inst [[block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-                if {$inst ne "NULL" && [dict exists $swapped $inst]} {
-                    $inst swapMaster [dict get $swapped $inst]
-                    dict unset swapped $inst
+                if {$inst ne "NULL" && [dict exists $::swapped $inst]} {
+                    $inst swapMaster [dict get $::swapped $inst]
+                    dict unset ::swapped $inst
+                    dict set ::kept $inst 1
                     incr back
                 }
             }
@@ -91,25 +108,28 @@ proc restore_below {delay floor} {
 }
 
 # Rounds
-set swapped_total 0
+set swapped {}
+set kept {}
 foreach step $leakage_steps {
-    set swapped {}
+    set round {}
     foreach inst $candidates {
-        if {[rvt_master [$inst getMaster]] ne ""} {
-            set slack [cell_slack $inst]
-            if {$slack ne "" && $slack > $step} {
-                dict set swapped $inst [$inst getMaster]
-            }
+        if {[dict exists $swapped $inst] || [dict exists $kept $inst]} {
+            continue
+        }
+        set slack [cell_slack $inst]
+        if {$slack ne "" && $slack > $step} {
+            lappend round $inst
         }
     }
-    set tried [dict size $swapped]
-    dict for {inst master} $swapped {
+    foreach inst $round {
+        set master [$inst getMaster]
+        dict set swapped $inst $master
         $inst swapMaster [rvt_master $master]
     }
+    set tried [llength $round]
     set restored [restore_below max $setup_floor]
     incr restored [restore_below min $hold_floor]
-    incr swapped_total [dict size $swapped]
     puts [format "Leakage: step %3d ps, %5d cells to RVT, %4d back, setup WNS %.1f ps, hold WNS %.1f ps" \
-              $step $tried $restored [worst_slack -max] [worst_slack -min]]
+              $step $tried $restored [worst_of_scenes max] [worst_of_scenes min]]
 }
-puts "Leakage: $swapped_total cells to RVT"
+puts "Leakage: [dict size $swapped] cells to RVT"
