@@ -58,8 +58,9 @@ are RVT.
 
 The NAND2's inputs are tied high so that each cluster offers both constants
 to a fix, which takes a constant from its own cluster by moving one wire. The
-tie nets are ``spare_N_tie_low`` and ``spare_N_tie_high``, and the mux select
-net is ``spare_N_mux_select_n``. Every spare instance and net starts with
+tie nets are ``spare_N_low`` and ``spare_N_high``, and the mux select net is
+``spare_N_mux_select_n``. No net takes the name of a cell, because a netlist
+reader refuses a cell and a net of the same name. Every spare instance and net starts with
 ``spare_``, which is how the scan stitcher and the checks tell them apart.
 
 Gates, tie cells and their three nets are dont_touch, so that tie fanout

@@ -18,7 +18,8 @@ DOMAIN_COLOURS = {"clk_bb": "#1f5fd0", "clk_dsm": "#e0501a"}
 ROUTING_COLOUR = "#dcdcdc"
 TABLE_COLOURS = ("#a6d4ae", "#2e6b3a")
 SPARE_COLOURS = ("#f5c400", "#000000")
-SPARE_MARKER_SIZE = 2.0
+RING_SPARE_COLOURS = ("#00b4b4", "#000000")
+SPARE_MARKER_SIZE = 3.0
 FIFO_COLOURS = ("#c6a2dc", "#5b2478")
 INK = "#000000"
 PAPER = "#ffffff"
@@ -366,7 +367,8 @@ def main():
     fifo_layer = picture.layer(*FIFO_COLOURS, width=2)
     controller_layers = {port: picture.layer(tint(colour), INK, width=3) for port, colour in DOMAIN_COLOURS.items()}
     cell_layers = {port: picture.layer(colour, INK) for port, colour in DOMAIN_COLOURS.items()}
-    spare_layer = picture.layer(*SPARE_COLOURS, width=2)
+    spare_layer = picture.layer(*SPARE_COLOURS)
+    ring_spare_layer = picture.layer(*RING_SPARE_COLOURS)
     boundary_layer = picture.layer(INK)
     target = db.DBox(die.left - MARGIN, die.bottom - FOOTER, die.right + MARGIN, die.top + HEADER)
     labels = Labels(picture, [INK, *DOMAIN_COLOURS.values()], target.width() / arguments.width)
@@ -403,16 +405,24 @@ def main():
             position, align = db.DPoint(box.left - 1.0, box.bottom - 1.0), "right"
         labels.add(f"{port} controller", position, DOMAIN_COLOURS[port], align)
 
-    # Spare cells
+    # Spare clusters, one square at the centre of each, cyan where it holds
+    # clk_ring flops. A cluster's cells are named PREFIX + number + kind.
     caption = "squares: clock tree cells, coloured lines: their nets, grey: other routing"
     if arguments.spares:
-        spares = [name for name in masters if name.startswith(arguments.spares)]
-        if not spares:
-            sys.exit(f"image: no cell named {arguments.spares}* in the layout")
-        for name in spares:
-            spare_layer.insert(square(boxes[name].center(), SPARE_MARKER_SIZE))
-        caption = "yellow squares: spare cells, " + caption
-        print(f"image: {len(spares)} spare cells marked")
+        clusters = collections.defaultdict(list)
+        for name in masters:
+            match = re.match(re.escape(arguments.spares) + r"(\d+)_(\S+)", name)
+            if match:
+                clusters[int(match.group(1))].append((match.group(2), boxes[name].center()))
+        if not clusters:
+            sys.exit(f"image: no cell named {arguments.spares}N_* in the layout")
+        for cells in clusters.values():
+            centre = db.DPoint(sum(point.x for _, point in cells) / len(cells),
+                               sum(point.y for _, point in cells) / len(cells))
+            ring = any(kind.endswith("clk_ring") for kind, _ in cells)
+            (ring_spare_layer if ring else spare_layer).insert(square(centre, SPARE_MARKER_SIZE))
+        caption = "large squares: spare clusters, cyan with clk_ring flops; small squares and lines: clock trees"
+        print(f"image: {len(clusters)} spare clusters marked")
 
     # Boundary, dashed from the core's south edge into the header
     dash = 2.0

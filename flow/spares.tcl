@@ -5,15 +5,17 @@
 # the layout check match spare_* as it stands, so the prefix cannot change
 # here alone. The reach is the Manhattan distance between cell centres within
 # which every logic cell must find a cluster and every register a spare flop
-# of its own clock domain, and the share is the least part of the cells that
-# the spares, ties left out, must make up. scripts/check_spares.py reads these
-# three settings. Clusters are placed for the reach less the margin, which
+# of its own clock domain, the share is the least part of the cells that the
+# spares, ties left out, must make up, and the spread is the farthest any
+# spare cell may lie from its cluster's centre. scripts/check_spares.py reads
+# these four settings. Clusters are placed for the reach less the margin, which
 # leaves room for legalization and repair.
 set spare_prefix spare_
 set spare_pitch 21.6
 set spare_reach 25.0
 set spare_margin 3.0
 set spare_share 0.005
+set spare_spread 6.0
 set spare_gates {
     nand NAND2x1_ASAP7_75t_R
     nor NOR2x1_ASAP7_75t_R
@@ -307,10 +309,10 @@ foreach site $sites {
     set members {}
 
     set tie_low [odb::dbInst_create [block] [$db findMaster $spare_tie_low] ${prefix}tie_low]
-    set low [odb::dbNet_create [block] ${prefix}tie_low]
+    set low [odb::dbNet_create [block] ${prefix}low]
     [$tie_low findITerm L] connect $low
     set tie_high [odb::dbInst_create [block] [$db findMaster $spare_tie_high] ${prefix}tie_high]
-    set high [odb::dbNet_create [block] ${prefix}tie_high]
+    set high [odb::dbNet_create [block] ${prefix}high]
     [$tie_high findITerm H] connect $high
     lappend members $tie_low $tie_high
     incr tie_count 2
@@ -341,15 +343,31 @@ foreach site $sites {
         incr spare_count
     }
 
-    # One row, centred on the site and on the site grid
+    # One row, centred on the site where a row holds the whole cluster
+    # Rows stop at the macros' halos, and a cluster laid across such an end
+    # was split by legalization, one half on each side of a macro.
     set width 0
     foreach inst $members {
         incr width [[$inst getMaster] getWidth]
     }
-    set x [expr {$site_x - $width / 2}]
-    set x [expr {[$core xMin] + max(0, min(($x - [$core xMin]) / $site_width,
-                                           ([$core dx] - $width) / $site_width)) * $site_width}]
-    set y [expr {[$core yMin] + (($site_y - [$core yMin]) / $row_height) * $row_height}]
+    set want_x [expr {$site_x - $width / 2}]
+    set best {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box dx] < $width} {
+            continue
+        }
+        set row_x [expr {max([$box xMin], min($want_x, [$box xMax] - $width))}]
+        set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $site_width) * $site_width}]
+        set distance [expr {abs($row_x - $want_x) + abs([$box yMin] - $site_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row_x [$box yMin]]
+        }
+    }
+    if {$best eq ""} {
+        error "no row holds a spare cluster of [dbu_to_um $width] um"
+    }
+    lassign $best distance x y
     foreach inst $members {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED

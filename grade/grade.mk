@@ -58,18 +58,21 @@ g12-spares-fault: scripts/check_spares.py tests/cases/strip_ring_spares.py
 # Pins of release 1.1
 # The grade's flow places its pins from this committed table. g12-pins writes
 # it from 1.1's final DEF, and the grade's checks compare the two.
+# 1.1's DEF is named by its absolute path, as for the ECO's base, so that make
+# takes it as given and never reruns 1.1's flow from here.
 G12_PINS ?= grade/release_1_1_pins.txt
-g12-pins: $(ECO_PNR_DIR)/final.odb
-	$(PYTHON) grade/release_pins.py $(ECO_PNR_DIR)/final.def -o $(G12_PINS)
+G12_REFERENCE_DEF ?= $(abspath $(ECO_PNR_DIR)/final.def)
+g12-pins: $(G12_REFERENCE_DEF)
+	$(PYTHON) grade/release_pins.py $(G12_REFERENCE_DEF) -o $(G12_PINS)
 
 # Project checks on the grade's layout
 # The same recipes as for 1.0 and 1.1, at the grade's clocks and with its
 # constraints, the layout check with 1.1's crossing launches, and the pin
 # table against 1.1's layout.
-g12-checks: $(G12_DESIGN_JSON) $(ECO_PNR_DIR)/final.odb
+g12-checks: $(G12_DESIGN_JSON) $(G12_REFERENCE_DEF)
 	mkdir -p $(G12_CHECKS_DIR)
 	status=0; \
-	$(PYTHON) grade/release_pins.py $(ECO_PNR_DIR)/final.def --check $(G12_PINS) || status=1; \
+	$(PYTHON) grade/release_pins.py $(G12_REFERENCE_DEF) --check $(G12_PINS) || status=1; \
 	$(G12_MAKE) -k checks TARGETS_SDC_DIR=$(G12_CONSTRAINTS) || status=1; \
 	$(CHECK_LAYOUT:--def=--crossing-launch '$(ECO_CROSSING_LAUNCH)' --def) $(G12_PNR_DIR)/final.def \
 	  > $(G12_CHECKS_DIR)/layout.log 2>&1 || status=1; \

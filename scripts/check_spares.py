@@ -16,7 +16,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 LOGIC_CLASSES = {"CORE", "CORE TIELOW", "CORE TIEHIGH"}
 TIE_CLASSES = {"CORE TIELOW", "CORE TIEHIGH"}
-SPARE_SETTINGS = ["spare_prefix", "spare_reach", "spare_share"]
+SPARE_SETTINGS = ["spare_prefix", "spare_reach", "spare_share", "spare_spread"]
 
 
 def read_spare_settings(path):
@@ -46,6 +46,7 @@ def main():
         prefix = spare_settings["spare_prefix"]
         reach = float(spare_settings["spare_reach"])
         share = float(spare_settings["spare_share"])
+        spread = float(spare_settings["spare_spread"])
         settings = read_settings(arguments.settings)
         lefs = [settings["tech_lef"]]
         lefs += [os.path.join(settings["platform_dir"], "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
@@ -200,6 +201,13 @@ def main():
         points = [centres[name] for name in members]
         clusters.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
     report("logic cell to cluster", [(nearest(centres[name], clusters), name) for name in logic], reach)
+
+    # Cluster spread
+    # A cluster that legalization split in two leaves long tie wires and a
+    # gate far from where the distances above place it.
+    report("spare cell to its cluster's centre",
+           [(nearest(centres[name], [centre]), name) for members, centre in zip(spares.values(), clusters)
+            for name in members], spread)
 
     # Registers to the nearest spare flop of their domain
     spare_flops = collections.defaultdict(list)
