@@ -27,3 +27,17 @@ rueda_dtx-polarity,setup_slack_ns,0.022414
 rueda_dtx-polarity,synth_cells,71561
 rueda_dtx-polarity,timed_endpoints,68077
 rueda_dtx-polarity,wire_length_um,376891
+rueda_dtx_g12,bench_samples_per_kcycle,1000
+rueda_dtx_g12,cell_area_um2,11687.9
+rueda_dtx_g12,core_area_um2,33260.1
+rueda_dtx_g12,die_area_um2,35540.7
+rueda_dtx_g12,excepted_endpoints,2630
+rueda_dtx_g12,exceptions,32
+rueda_dtx_g12,hold_slack_ns,0.009344
+rueda_dtx_g12,max_delays_ns,12.4999
+rueda_dtx_g12,period_ns,0.8333
+rueda_dtx_g12,power_mw,96.7158
+rueda_dtx_g12,setup_slack_ns,0.01311
+rueda_dtx_g12,synth_cells,71293
+rueda_dtx_g12,timed_endpoints,68077
+rueda_dtx_g12,wire_length_um,372598
