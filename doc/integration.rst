@@ -59,6 +59,59 @@ a98ecd9.
    * - Abstract
      - 1.1's LEF is the same file as 1.0's
 
+Release 1.2
+-----------
+
+Release 1.2 is a faster grade of 1.1: clk_dsm at 1.2 GHz (833.3 ps) from the
+PHY's PLL and clk_bb at 600 MHz (1,666.6 ps) from the DFE, so 600 MS/s per
+channel in and a 4.8 Gb/s pulse stream per channel out, with the bands near
+1.2 GHz and their image near 3.6 GHz. It is a new layout of 1.1's design in
+1.1's place: the sign-off configuration ``rueda_dtx_g12`` holds its ports,
+pins, pin order and outline to 1.1's DEF, and ``make g12-handoff`` compares
+its abstract with 1.1's, supply pins and M7 obstructions included. The
+figures here come from the build of commit 1f2710e (run record "Release 1.2,
+the 1.2 GHz grade"), and the views from ``make g12-handoff`` on it, in
+``build/g12/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - Clocks
+     - differ: clk_dsm 833.3 ps and clk_bb 1,666.6 ps; clk_ring and scan_clk
+       stay 10 ns
+   * - Mean clock arrival at the registers (sign-off ``clocks``)
+     - differs by less than the 15 ps that the chip's balancing allows:
+       clk_dsm 238.7 ps at SS and 145.1 ps at FF (1.1: 251.7 and 151.0),
+       clk_bb 226.7 and 138.1 ps (1.1: 225.0 and 135.2)
+   * - Timing views
+     - differ: new arcs and figures from the new layout; minimum period at
+       SS 823 ps for clk_dsm and 1,656 ps for clk_bb (FF 478 and 890 ps).
+       1.1's views must not be used with the grade
+   * - Constraints
+     - differ only in the periods, the 3% uncertainty and the bounds stated
+       as one period of a clock (888.9 and 1,777.8 ps become 833.3 and
+       1,666.6 ps); port budgets are 1.1's, absolute
+   * - Power at TT on the workload run (estimate)
+     - 96.72 mW (1.1: 93.6 mW at 1.125 GHz)
+   * - Worst static drop per rail (estimate)
+     - 1.055% of 0.7 V, against the block's share of 1.5%
+   * - Scan chains
+     - 16 chains in the same domains, rebuilt by location (664 to 717
+       flops), so 1.1's scan patterns do not apply
+   * - Spare cells
+     - new: 75 clusters, 687 cells, inputs tied, outputs open, for
+       metal-only changes (``doc/spares.rst``); spare flops hang on their
+       domain's tree and stand outside the scan chains
+   * - GDS, netlist, SPEF
+     - new; the mask set is new
+   * - Pins, pin order, outline, supply pins, M7 reservation, abstract
+     - unchanged (sign-off ``frozen``, abstract comparison of
+       ``make g12-handoff``)
+   * - Port budgets, modes, clock controllers, function, registers
+     - unchanged
+
 Views
 -----
 

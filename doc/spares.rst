@@ -126,65 +126,72 @@ faults, since their outputs are open.
 Figures
 -------
 
-The figures come from a layout of the grade built with the spares through
-every stage to the final DEF. Timing met its targets there, the chains passed
-the scan flush, and the layout check and the spare cell check passed.
+The figures come from the grade's final layout, built from commit 1f2710e
+(run record "Release 1.2, the 1.2 GHz grade") and rebuilt with the same
+spare figures in a clean clone of commit 44f597c. Timing met its targets
+there, the chains passed the scan flush, and the layout check and the spare
+cell check passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - clusters (76 tiles and 2 added for the reach)
-     - 78
+   * - clusters (pitch 21.6 um)
+     - 75
    * - spare gates, the mux's inverter included
-     - 624
+     - 600
    * - spare flops (clk_dsm, clk_bb, clk_ring)
-     - 90 (44, 39, 7)
+     - 87 (42, 36, 9)
    * - spare cells, tie cells not counted
-     - 714, 0.95% of the cells at global placement and 0.90% at the end
+     - 687, 0.93% of the cells at global placement and 0.88% of the 77,683
+       placed cells at the end
    * - tie cells
-     - 156
+     - 150
 
-Ten clusters hold more than one flop. The ring's flops sit in the clusters
-round the two ring nodes and the ring's reset synchronizer, from south to
-north:
+Eleven clusters hold more than one flop or a clk_ring flop. The ring's
+flops sit in the clusters round the two ring nodes and the ring's reset
+synchronizer. From south to north, at the mean of their cells' origins in
+the final DEF:
 
 .. list-table::
    :header-rows: 1
 
    * - Cluster
-     - Centre (um)
+     - Place (um)
      - Flops
    * - 15
-     - 98.2, 33.5
+     - 99.6, 33.0
      - clk_bb, clk_ring
    * - 26
-     - 97.3, 53.5
+     - 97.4, 53.9
      - clk_bb, clk_ring
    * - 27
-     - 118.1, 53.7
-     - clk_bb, clk_dsm, clk_ring
-   * - 37
-     - 97.4, 74.2
+     - 118.6, 54.0
      - clk_bb, clk_dsm
    * - 38
-     - 118.1, 74.3
-     - clk_bb, clk_dsm
+     - 117.7, 70.2
+     - clk_bb, clk_ring
+   * - 37
+     - 97.5, 74.6
+     - clk_bb, clk_ring
    * - 48
-     - 97.3, 94.7
+     - 97.0, 95.3
      - clk_bb, clk_ring
    * - 49
-     - 117.9, 95.2
+     - 117.7, 96.3
      - clk_bb, clk_dsm, clk_ring
-   * - 60
-     - 118.3, 115.5
+   * - 58
+     - 99.6, 115.8
      - clk_bb, clk_ring
-   * - 61
-     - 139.2, 115.8
+   * - 59
+     - 118.3, 115.9
+     - clk_dsm, clk_ring
+   * - 60
+     - 139.1, 115.9
      - clk_bb, clk_dsm
-   * - 71
-     - 139.1, 135.9
+   * - 69
+     - 139.1, 136.3
      - clk_dsm, clk_ring
 
 .. list-table::
@@ -192,19 +199,25 @@ north:
 
    * - Largest distance in the final DEF
      - Value
-     - Reach
+     - Limit
    * - logic cell to cluster
-     - 20.9 um
+     - 21.0 um
      - 25 um
    * - clk_dsm register to clk_dsm spare flop
      - 21.0 um
      - 25 um
    * - clk_bb register to clk_bb spare flop
-     - 20.1 um
+     - 20.9 um
      - 25 um
    * - clk_ring register to clk_ring spare flop
-     - 21.5 um
+     - 18.3 um
      - 25 um
+   * - spare cell to its cluster's centre
+     - 3.7 um
+     - 6 um
+
+One register has no functional clock behind it and is left out of the
+register distances.
 
 The spares need no entry in the sign-off configuration or the pending list.
 
@@ -216,8 +229,12 @@ prefix and share from the spare cell step, and prints the two largest
 distances of each kind. It fails when a distance is over the reach, when the
 spares are under 0.5% of the placed cells, when a spare input is not tied
 within its cluster, when a spare flop has no functional clock or takes it
-from a clock gate, when a domain has registers and no spare flop, and when
-there is no spare or the DEF cannot be read::
+from a clock gate, when a domain has registers and no spare flop, when a
+spare cell lies more than 6 um from its cluster's centre, and when there is
+no spare or the DEF cannot be read. It does not check which kinds each
+cluster holds. Before legalization the placer's repair buffers stand far
+from their logic (49.6 um at scan stitching), so the check judges legalized
+layouts only::
 
     python3 scripts/check_spares.py --settings flow/settings.tcl --spares flow/spares.tcl \
       --def build/g12/pnr/final.def

@@ -207,3 +207,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 77,520 and 77,570, 57.0% and 57.1%
+   * - :doc:`r12-release-1.2`
+     - 1f2710e layout, 44f597c record (release 1.2 at 833.3 / 1,666.6 ps)
+     - sign-off of rueda_dtx_g12, whole and release bars: SIGNOFF PASS
+     - +13.1 (worst of all clocks)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 77,833, 57.2%
