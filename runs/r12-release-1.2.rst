@@ -401,6 +401,66 @@ clk_bb (blue) and clk_dsm (orange). The clusters sit on a 21.6 um grid
 wherever the rows hold logic, and the cyan ones follow the ring registers
 along the boundary between the domains.
 
+Clean clone
+-----------
+
+A fresh clone of commit 44f597c with an empty build folder ran ``make
+signoff``. It ended with exit 0 after 11,677 s; for its first 13 minutes CI
+ran beside it in another clone, and for about an hour a rebuild of commit
+a98ecd9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup / hold (ps)
+     - Project checks
+   * - ``rueda_dtx``
+     - SIGNOFF PASS, 28 checks
+     - +22.4 / +9.4
+     - pass (controllers, scan, reset, targets, layout)
+   * - ``rueda_dtx-polarity``
+     - SIGNOFF PASS, 30 checks
+     - +22.4 / +9.4
+     - pass, and both faulty patches fail the polarity run
+   * - ``rueda_dtx_g12``
+     - SIGNOFF PASS, 30 checks
+     - +13.1 / +9.3
+     - pass (pins, controllers at 0/187/609 ps, scan 664 to 717, reset,
+       targets, layout, spares 21.0 um, spare fault fails)
+
+The grade's summary line there reads ``synth_cells=71293``,
+``wire_length_um=3.726e+05``, ``power_mw=96.716``, ``setup_slack_ns=0.01311``
+and ``hold_slack_ns=0.009344``, the figures recorded from the build of
+commit 1f2710e, and its ``record`` check passed 16 of 16. The targets
+script gave the same means as on that build (clk_dsm 237.7 / 143.8 ps, clk_bb
+226.0 / 137.2 ps) and the spare check the same distances.
+
+Releases 1.0 and 1.1 were built a second time in another fresh clone, at
+commit a98ecd9, from which 1.1 was signed off. Their final DEF, netlist and
+SPEF, both synthesized netlists and the ECO's patch are byte-identical with
+those of the clone of 44f597c, and KLayout's ``LayoutDiff`` finds both GDS
+files identical; the bytes differ in the GDS date records.
+
+``.ci/run`` in a fresh clone of 44f597c with an empty HOME passed in 770.8 s,
+beside the start of that ``make signoff``. It ran the grade's lock, design
+and bench groups (lock not applicable in a clone), its flow through scan
+stitching with the layout check, and the sign-off command's early check on
+``build/g12/pnr/5_scan_stitch.def``.
+
+In the same clone, after ``make signoff``, ``signoff run
+signoff/rueda_dtx_g12.toml --release --out build/signoff-release-g12``
+passed the release bars in 2,058 s: SIGNOFF PASS, 30 checks, with lock,
+antenna, rebuilt and levels not applicable (the clone has no lock folder to
+compare; ``signoff lock`` in the working checkout passed). Its summary line
+equals the whole run's. ``make handoff`` there then passed every read-back
+in 526 s; for the grade::
+
+    PASS timing views: SS, TT and FF, 133 ports as in the netlist, arcs as func mode expects,
+      minimum period clk_bb SS 1656 FF 890, clk_dsm SS 823 FF 478, clk_ring SS 1338 FF 793, ...
+    PASS reference abstract: size, 135 pins (2 supply) and 2484 M7 obstructions as in build/eco/handoff/rueda_dtx.lef
+
 What failed or was not checked
 ------------------------------
 
