@@ -4,6 +4,7 @@ SYNTH_CMD ?= gatesyn
 PNR_CMD ?= laypnr -threads 4 -no_splash -exit
 SIM_CMD ?= poppy sim --threads 4
 EQUIV_CMD ?= tclsh tools/equiv.tcl
+SPARE_MAP_CMD ?= gatesyn tools/spare_map.tcl {input} {output}
 
 # RTL sources, from design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
