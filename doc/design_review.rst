@@ -13,7 +13,10 @@ reset alone with INVERT at 1, writes racing a start, plan switches, capture
 requests on an inverted channel and the state after a scan test, and found
 no other fault. That reading ran no simulation; E1 rests on a two-flop
 timing run. The plan of the 1.2 GHz grade (release 1.2) was read in the same
-way before its layout began, and that reading added G1 to G5. Where a test
+way before its layout began, and that reading added G1 to G5. The plan of
+the overload mute (release 1.3, a metal-only ECO on the grade's spares) was
+read against the requirements, the specification and the grade's files
+before its patches were written, and that reading added M1 to M5. Where a test
 is named it is a run of the top-level testbench (``+test=NAME``) or an
 analysis of the reference model (``model/NAME.py``); the results are in the
 run records and in the model document.
@@ -338,3 +341,54 @@ run records and in the model document.
        stitching, whose stages stop on constraints that match nothing, and
        sign-off's early checks on that placement.
      - The CI log (``make ci``).
+   * - M1
+     - The mute bit needs no bound in the SDC, but the crossings check names
+       each launching register, and 1.1's entries name ``u_node.invert`` and
+       ``u_bb_ctrl.load_invert``. The new launching registers are spare
+       flops, so four crossings would be unlisted, and the layout check's
+       pattern of crossing launches would let a chain end on one.
+     - high
+     - Qualified crossing entries for the four spare flops, named from the
+       spare map with INVERT's reasons, and the same names in the layout
+       check's pattern. ``mute/check_launches.py`` holds the configuration,
+       the make file and the spare map to the same four names.
+     - Sign-off ``crossings`` on ``rueda_dtx_g12-mute``; the layout check on
+       the fix's DEF (``make mute-checks``).
+   * - M2
+     - The spare check fails on any spare input that is not tied within its
+       cluster, and the layout check wants the chains to hold exactly the
+       non-spare scan flops, so both reject every spare that the fix uses.
+     - high
+     - Both checks read the fix's spare map. A used spare counts as logic and
+       a used flop must sit on a chain of its own domain; a free spare keeps
+       the rules of 1.2.
+     - ``make mute-checks``: both pass on the fix's DEF, and fail on copies
+       with a used flop off its chain, a free spare untied and a spare gate
+       taken out.
+   * - M3
+     - The two polarity faults patch ``build/eco/src``, which the new
+       configuration does not read, so planted there they change nothing and
+       the faults check fails.
+     - medium
+     - Copies of both faults aimed at ``build/mute/src``, applied without
+       fuzz.
+     - Sign-off ``faults`` on ``rueda_dtx_g12-mute``.
+   * - M4
+     - A whole sign-off run was killed for lack of memory beside another one
+       (release 1.1's record). Four whole runs side by side would risk the
+       same.
+     - medium
+     - Whole runs go in series unless their measured peak memory fits
+       beside each other; the flow's thread counts stay pinned, and time and
+       peak memory are recorded.
+     - The run record of release 1.3 (peak memory of each whole run).
+   * - M5
+     - Software reads STATUS, the first overload clear mutes the channel and
+       sets OVERLOAD, and software's next packet writes STATUS_CLEAR. STATUS
+       would then read healthy for good while the outputs stay 0000.
+     - medium
+     - While a channel is muted, the mute joins the overload event of every
+       status round, so OVERLOAD reads 1 again within one round after any
+       STATUS_CLEAR.
+     - Bench run ``mute`` (STATUS_CLEAR one ring cycle after the muting
+       clear), and the faults that release the mute or hide it from STATUS.

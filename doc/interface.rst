@@ -147,7 +147,7 @@ that writing performs an action and reading returns 0.
      - CTRL
      - rw
      - 0
-     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable); bits 7 to 4 read 0 and ignore writes
+     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable), [4] OVERLOAD_MUTE (release 1.3: 1 silences the channel at its first overload from the next enable); bits 7 to 5 read 0 and ignore writes
    * - 0x01
      - PLAN_INDEX
      - rw
@@ -241,7 +241,15 @@ that writing performs an action and reading returns 0.
 
 CTRL reads back the INVERT that the next enable will use. The polarity in
 force cannot be read, so software that changes INVERT while a channel runs
-keeps its own record until it enables the channel again.
+keeps its own record until it enables the channel again. The same holds for
+OVERLOAD_MUTE and the mute in force.
+
+On release 1.3, a channel that runs with OVERLOAD_MUTE in force and has been
+muted reads STATUS.OVERLOAD = 1 and RUNNING = 1, and its pulse outputs read
+0000. A STATUS_CLEAR cannot hide that state, since OVERLOAD is set again
+within one status round. Software that finds OVERLOAD set on a channel with
+OVERLOAD_MUTE at 1 therefore writes CTRL with ENABLE = 0, waits for BUSY to
+clear, and enables the channel again once the cause is dealt with.
 
 Address bits above the table's size are ignored: the sine table uses
 ``[7:0]`` and the band-plan table ``[6:0]``.
@@ -282,6 +290,18 @@ Outcomes when requests meet
      - The channel starts with the new polarity.
    * - INVERT changed while the channel is enabled (running, or stopped by an underflow or overflow)
      - Stored, and CTRL reads the new value at once. The pulse outputs keep the polarity in force until the channel is disabled and enabled again.
+   * - CTRL written while BUSY with a new OVERLOAD_MUTE
+     - Ignored as a whole; OVERLOAD_MUTE and the mute in force keep their values.
+   * - OVERLOAD_MUTE changed while the channel is enabled
+     - Stored, and CTRL reads the new value at once. The channel keeps the mute in force until it is disabled and enabled again.
+   * - Overload clear of any stage while the channel runs with OVERLOAD_MUTE in force
+     - The channel is muted: the pulse outputs read 0000 from the second clk_dsm edge after the stage's restart edge until the channel is disabled or any domain is reset. Later overload clears change nothing.
+   * - STATUS_CLEAR while a channel is muted
+     - OVERLOAD is cleared and set again within one status round, because the mute joins the overload event of every round. The other sticky bits clear as usual.
+   * - Plan switch or table command while a channel is muted
+     - Served as on a running channel; the channel stays muted.
+   * - Overload clear with OVERLOAD_MUTE at 0
+     - As release 1.2: the stage restarts, OVERLOAD is set and the outputs go on.
    * - STATUS_CLEAR in the same cycle as a new error or a counted drop
      - The new error wins: the sticky bit stays set, or the counter reads 1.
    * - Register write and read of one address in one packet
@@ -300,9 +320,9 @@ Reset of one domain alone
    * - Reset
      - Effect
    * - ``rst_ring_n``
-     - All registers return to their reset values (INVERT to 0), both channels are disabled, every crossing is cleared in all three domains, the tables keep their contents.
+     - All registers return to their reset values (INVERT and OVERLOAD_MUTE to 0), both channels are disabled, every crossing is cleared in all three domains, the tables keep their contents.
    * - ``rst_bb_n``
-     - Both channels are disabled (CTRL.ENABLE reads 0), every crossing is cleared in all three domains, STATUS.BUSY is 1 until the hub releases. Other ring registers keep their values, INVERT among them, and the next enable uses it.
+     - Both channels are disabled (CTRL.ENABLE reads 0), every crossing is cleared in all three domains, STATUS.BUSY is 1 until the hub releases. Other ring registers keep their values, INVERT and OVERLOAD_MUTE among them, and the next enable uses them. A muted channel is unmuted.
    * - ``rst_dsm_n``
      - As ``rst_bb_n``. The pulse outputs read 0000 from the third clk_dsm edge after ``rst_dsm_n`` falls, because the reset passes a two-flop synchronizer and the outputs are registered.
 

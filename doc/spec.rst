@@ -445,6 +445,59 @@ the reset hub is busy, which cannot be seen at the outputs because the
 channel is then disabled. Both registers are scan flops on chains of their
 own domains, and the resets that end a scan test return INVERT to 0.
 
+Overload mute
+-------------
+
+Release 1.3 adds an overload mute to each channel, OVERLOAD_MUTE
+(``CTRL[4]``). A stage whose overload count reaches 64 returns to its start
+state and runs on, and the unstable run before the restart and the restart
+itself reach the PA as energy outside the band. With OVERLOAD_MUTE in force
+at 1, the channel falls silent at its first overload instead and stays silent
+until software has looked at it and restarted it.
+
+While a channel runs with OVERLOAD_MUTE in force at 1, the first overload
+clear of any of its four stages (either stage, I or Q) mutes the channel.
+Counted in clk_dsm cycles, if a stage's count reaches 64 in the step whose
+output leaves that stage on rising edge ``e`` (the edge that also loads the
+stage's start values), the channel's muted flag is set on edge ``e + 1`` and
+the pulse outputs read 0000 from edge ``e + 2`` on. With a step on every
+cycle this is:
+
+* an overload of a second-order stage in step ``m`` mutes the word of step
+  ``m + 1`` and every later one (the word of step ``m`` leaves as in
+  release 1.2);
+* an overload of a fourth-order stage in step ``m``, whose bit leaves the
+  second-order stage three cycles after its level, mutes from the word of
+  step ``m - 2`` on, since two newer steps are already in the second stage.
+
+The pulse outputs then read 0000 until the channel is disabled or a reset of
+any domain, and the muted word is never inverted, since 0000 is the idle
+word. The modulators, FIFO, NCO and RUNNING go on exactly as in
+release 1.2: the stages keep counting and restarting, and later overload
+clears change nothing. A muted channel is unmuted at its next start, when
+run falls and rises again.
+
+A mute stays visible to software. While a channel is muted, the muted flag
+joins the overload event of every status round on the existing handshake, so
+STATUS.OVERLOAD reads 1 again within one status round after any
+STATUS_CLEAR; it cannot be cleared while the mute lasts. A STATUS_CLEAR that
+lands after the mute's first overload report and before software has read it
+therefore never leaves a silent channel that reads as healthy. STATUS[7]
+stays 0. STATUS_CLEAR, plan switches and table commands leave a muted
+channel muted.
+
+OVERLOAD_MUTE is carried exactly as INVERT: it takes effect at the next
+enable, stored in the ring node with the rest of CTRL, taken by clk_bb with
+the start command, and copied by clk_dsm into the mute in force when it
+loads both coefficient sets. A CTRL write while BUSY is ignored as a whole,
+OVERLOAD_MUTE included. It needs no path and no constraint of its own; the
+crossing entries of its two launching registers have INVERT's reasons. A
+ring reset returns it to 0, a clk_bb or clk_dsm reset leaves it. The mute in
+force is cleared by the clk_dsm reset and while the reset hub is busy.
+
+With OVERLOAD_MUTE at 0, or in force at 1 with no overload clear, the block
+behaves exactly as release 1.2, bit for bit. Bits 7 to 5 of CTRL read 0.
+
 Band plans
 ----------
 
@@ -720,6 +773,64 @@ of 1.0 do not apply to 1.1.
      - clk_dsm
      - the two halves of the word are exchanged while ``run_invert`` is 1;
        the idle word stays 0000
+
+Release 1.3
+===========
+
+Release 1.3 adds the overload mute of the section of that name as a
+metal-only ECO on the routed database of release 1.2, the 1.2 GHz grade.
+Every cell of the change is a spare cell of release 1.2, released from its
+ties by metal; no cell is added, removed, moved or resized, and the base
+layers of 1.2 are reused. ``rtl/``, ``constraints/``, ``flow/`` and the
+patches of release 1.1 stay as they are; the RTL change and the testbench
+change of 1.3 are patches in ``mute/``, applied after 1.1's to a copy under
+``build/mute/src``, whose synthesis at the grade's clocks is the reference
+for equivalence. Release 1.3 has its own sign-off configuration,
+``rueda_dtx_g12-mute``, with the grade's limits and a frozen table on the
+1.2 database.
+
+CTRL bit 4 is the one change that software of 1.2 can see. On 1.2 it was
+not stored and read 0, so software written for 1.2 must write 0 to it. The
+chains that take the new flops grow by one flop each, so scan patterns of
+1.2 do not apply to 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Change
+   * - ``u_chan_X.u_node.overload_mute``
+     - clk_ring
+     - new: OVERLOAD_MUTE, written with the rest of CTRL while not BUSY,
+       reset by the ring reset
+   * - ``u_chan_X.u_node.ring_out``
+     - clk_ring
+     - a read of CTRL returns OVERLOAD_MUTE in bit 4
+   * - ``u_chan_X.u_bb_ctrl.load_mute``
+     - clk_bb
+     - new: OVERLOAD_MUTE taken with a start command, cleared by the clk_bb
+       reset and the hub's hold
+   * - ``u_chan_X.u_dsm_ctrl.run_mute``
+     - clk_dsm
+     - new: the mute in force, loaded from ``load_mute`` with both
+       coefficient sets at a start, cleared by the clk_dsm reset and the
+       hub's hold
+   * - ``u_chan_X.u_dsm_ctrl.muted``
+     - clk_dsm
+     - new: set one cycle after an overload clear while ``run_mute`` is 1,
+       cleared one cycle after run falls; it has no reset of its own,
+       because every reset and hold clears run
+   * - ``u_chan_X.u_dsm_ctrl.status_pending``
+     - clk_dsm
+     - the overload event is set in every cycle while ``muted`` is 1
+   * - ``u_chan_X.u_out.pulse``
+     - clk_dsm
+     - the word is 0000 while ``muted`` is 1
+
+In the layout the new registers are spare flops, and each keeps the name of
+its spare cell; the spare map of the run record gives the register that each
+spare plays.
 
 Implementation plan
 ===================
