@@ -28,6 +28,7 @@ export PNR_NETLIST = $(NETLIST)
 include flow/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
+include mute/mute.mk
 
 .PHONY: all ci ci-place ci-signoff ci-equiv floorplan pdn scan-swap global-place scan-stitch place \
         cts global-route route eco final gds check-layout layout-image signoff-early \
