@@ -225,16 +225,19 @@ Check
 -----
 
 ``scripts/check_spares.py`` reads a DEF with the kit's LEFs and the reach,
-prefix and share from the spare cell step, and prints the two largest
-distances of each kind. It fails when a distance is over the reach, when the
-spares are under 0.5% of the placed cells, when a spare input is not tied
-within its cluster, when a spare flop has no functional clock or takes it
-from a clock gate, when a domain has registers and no spare flop, when a
-spare cell lies more than 6 um from its cluster's centre, and when there is
-no spare or the DEF cannot be read. It does not check which kinds each
-cluster holds. Before legalization the placer's repair buffers stand far
-from their logic (49.6 um at scan stitching), so the check judges legalized
-layouts only::
+prefix, share, gates, flop and tie cells from the spare cell step, and prints
+the two largest distances of each kind. It fails when a distance is over the
+reach, when the spares are under 0.5% of the placed cells, when a spare input
+is not tied within its cluster or a spare output drives anything but its own
+cluster's spares, when a spare flop has no functional clock or takes it from
+a clock gate, when a domain has registers and no spare flop, when a spare
+cell lies more than 6 um from its cluster's centre, and when there is no
+spare or the DEF cannot be read. It also holds each cluster to the table of
+cluster contents above. A cluster fails when it lacks a gate kind or tie
+cell or holds two, when it has no flop, or when one of its cells is of
+another master than the table gives or of no kind in it. Before legalization
+the placer's repair buffers stand far from their logic (49.6 um at scan
+stitching), so the check judges legalized layouts only::
 
     python3 scripts/check_spares.py --settings flow/settings.tcl --spares flow/spares.tcl \
       --def build/g12/pnr/final.def
@@ -242,3 +245,50 @@ layouts only::
 ``tests/cases/strip_ring_spares.py`` removes the clk_ring spare flops from a
 DEF, and the check must fail on the result, which it did on the final DEF
 above (``clk_ring has 700 registers and no spare flop``).
+``tests/cases/strip_spare_gate.py`` takes one gate out of one cluster,
+``spare_0_xor`` unless told otherwise, and the check failed on that copy of
+the final DEF with ``cluster 0 holds 0 xor`` while every distance stayed
+within reach.
+
+Spare map of a fix
+------------------
+
+A metal-only fix that puts spares to use writes a spare map, a JSON file
+whose ``cells`` list gives, for each spare it uses, the instance
+(``spare``), its kind (nand, nor, xor, ao21, inv, buf, mux, mux_select or
+flop), its cluster and, for a flop, its domain. The spare check and
+``scripts/check_layout.py`` read it with ``--spare-map``. Without the option
+every spare counts as free, as in release 1.2.
+
+A spare named in the map is in use and counts as logic. Its inputs may
+leave the ties, its outputs may drive logic, and it joins the logic cells
+and registers whose distances are measured. Every other spare is free and
+keeps the rules above. A cluster keeps its centre when a fix uses some of its
+cells, and it counts for the logic cell distance while it still holds a free
+cell. Registers are measured to free spare flops only. The 25 um reach holds
+for both.
+
+With a map, the spare check also fails when an entry names no spare, or a
+spare of another kind, cluster or domain, when a flop in use is clocked by a
+domain other than its entry's, when an input of a spare in use is driven by
+nothing, and when a spare in the map is still tied and open everywhere,
+since the map and the layout then disagree. It prints how many spares of
+each kind, and spare flops of each domain, are in use and free, with the
+largest distance from a logic cell to a free spare of each gate kind and
+from a register to a free spare flop of its domain, both between cell
+centres. The plan sets no reach for a single gate kind, so we report those
+figures and do not judge them. On the final DEF above with an empty map they
+run from 21.0 um (mux and its inverter) to 22.0 um (NAND2 and NOR2).
+
+The layout check, with the map, wants every spare flop in use on a chain
+whose flops are all of the flop's domain, which must also be the domain of
+its entry. Free spare flops stay off the chains. A spare flop in use keeps
+its spare name, so the rule that no chain ends on a synchronizer's first
+stage or on a register that launches a crossing looks at the entry's
+``function`` as well as at the instance name.
+
+``tests/cases/untie_free_spare.py`` takes one input of a free spare gate off
+its tie, in the cluster of the map's first spare, and the spare check with
+the map must fail. ``tests/cases/unchain_used_flop.py`` closes a chain round
+the map's first spare flop and ties its SI and SE low again, and the layout
+check with the map must fail.

@@ -11,7 +11,7 @@ G12_PNR_DIR ?= $(G12_BUILD)/pnr
 G12_CHECKS_DIR ?= $(G12_BUILD)/checks
 
 .PHONY: g12-design g12-synth g12-floorplan g12-global-place g12-place g12-cts g12-global-route \
-        g12-route g12-gds g12-pins g12-check-spares g12-spares-fault g12-checks g12-image g12-handoff signoff-g12 release-g12 ci-g12 ci-g12-place
+        g12-route g12-gds g12-pins g12-check-spares g12-spares-fault g12-spare-kinds-fault g12-checks g12-image g12-handoff signoff-g12 release-g12 ci-g12 ci-g12-place
 
 # Design description
 # Release 1.1's patched copy with the grade's clocks, which come from the
@@ -41,10 +41,11 @@ g12-floorplan g12-global-place g12-place g12-cts g12-global-route g12-route g12-
 	$(G12_MAKE) $(patsubst g12-%,%,$@)
 
 # Spare cells
-# The check reads a stage's DEF, by default the final one, and a copy of it
-# without the ring's spare flops must fail it. Before legalization the
-# placer's repair buffers stand far from their logic, so the check judges a
-# legalized stage only (49.6 um at 5_scan_stitch, 21.0 um in the final DEF).
+# The check reads a stage's DEF, by default the final one. A copy of it
+# without the ring's spare flops must fail it, and so must a copy with one
+# cluster a gate short. Before legalization the placer's repair buffers stand
+# far from their logic, so the check judges a legalized stage only (49.6 um
+# at 5_scan_stitch, 21.0 um in the final DEF).
 G12_SPARES_STAGE ?= final
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --spares flow/spares.tcl --def
 
@@ -56,6 +57,12 @@ g12-spares-fault: scripts/check_spares.py tests/cases/strip_ring_spares.py
 	$(PYTHON) tests/cases/strip_ring_spares.py $(G12_PNR_DIR)/$(G12_SPARES_STAGE).def \
 	  $(G12_BUILD)/spares-fault/no_ring_spares.def
 	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_ring_spares.def
+
+g12-spare-kinds-fault: scripts/check_spares.py tests/cases/strip_spare_gate.py
+	mkdir -p $(G12_BUILD)/spares-fault
+	$(PYTHON) tests/cases/strip_spare_gate.py $(G12_PNR_DIR)/$(G12_SPARES_STAGE).def \
+	  $(G12_BUILD)/spares-fault/no_spare_xor.def
+	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_spare_xor.def
 
 # Pins of release 1.1
 # The grade's flow places its pins from this committed table. g12-pins writes
@@ -81,6 +88,7 @@ g12-checks: $(G12_DESIGN_JSON) $(G12_REFERENCE_DEF)
 	grep -E '^(FAIL|OPEN)' $(G12_CHECKS_DIR)/layout.log; tail -1 $(G12_CHECKS_DIR)/layout.log; \
 	$(MAKE) --no-print-directory g12-check-spares || status=1; \
 	$(MAKE) --no-print-directory g12-spares-fault || status=1; \
+	$(MAKE) --no-print-directory g12-spare-kinds-fault || status=1; \
 	exit $$status
 
 # Picture of the grade's layout, with the spare cells marked

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import subprocess
@@ -175,6 +176,26 @@ def read_pending(path):
     return pending
 
 
+def read_spare_map(path):
+    """Spare cells that a fix puts to use, by instance name, from its spare map."""
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)["cells"]
+        used = {}
+        for entry in cells:
+            name, kind = entry["spare"], entry["kind"]
+            if not isinstance(name, str) or not isinstance(kind, str):
+                raise ValueError(f"entry {entry} names no spare or kind")
+            if kind == "flop" and not isinstance(entry.get("domain"), str):
+                raise ValueError(f"flop entry {name} names no domain")
+            if name in used:
+                raise ValueError(f"{name} is named twice")
+            used[name] = entry
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ValueError(f"cannot read the spare map {path} ({error})") from error
+    return used
+
+
 def match_any(name, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
 
@@ -186,7 +207,17 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--crossing-launch", action="append", default=[],
                         help="more registers that launch crossings, as a regular expression")
+    parser.add_argument("--spare-map", help="spare map of a fix, whose spare flops in use must be on chains")
     arguments = parser.parse_args()
+
+    used_flops = {}
+    if arguments.spare_map:
+        try:
+            used_flops = {name: entry for name, entry in read_spare_map(arguments.spare_map).items()
+                          if entry["kind"] == "flop"}
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
 
     settings = read_settings(arguments.settings)
     for pattern in arguments.crossing_launch:
@@ -440,9 +471,12 @@ def main():
                      f"chain {index}: {len(flops)} flops from {port} to scan_out[{index}], "
                      f"domain {sorted(domains)}")
         if flops:
-            check.expect("scan_chains", not re.search(settings["sync_first_stage"], flops[-1])
-                         and not re.search(settings["crossing_launch"], flops[-1]),
-                         f"chain {index} ends on {flops[-1]}, neither a synchronizer's first stage "
+            # A spare flop in use keeps its spare name, so the patterns also
+            # see the register it plays in the fix.
+            last = [flops[-1]] + ([used_flops[flops[-1]].get("function") or ""] if flops[-1] in used_flops else [])
+            check.expect("scan_chains", not any(re.search(settings["sync_first_stage"], name)
+                                                or re.search(settings["crossing_launch"], name) for name in last),
+                         f"chain {index} ends on {' as '.join(last)}, neither a synchronizer's first stage "
                          f"nor a register that launches a crossing")
     check.expect("scan_chains", len([chain for chain in chains if chain[3]]) == int(settings["scan_chains"]),
                  f"{len([chain for chain in chains if chain[3]])} complete chains, "
@@ -454,11 +488,28 @@ def main():
         check.expect("scan_balance", spread <= float(settings["scan_balance"]),
                      f"chain lengths {min(lengths)} to {max(lengths)}, spread {100 * spread:.1f}% "
                      f"(at most {100 * float(settings['scan_balance']):.0f}%), chains by domain {dict(per_domain)}")
-    # Spare flops stay off the chains
+    # Spare flops off the chains, unless a fix uses them
     flops = {name for name, value in design["components"].items()
              if value[0].startswith("SDFH") and not name.startswith("spare_")}
     stitched = {flop for chain in chains for flop in chain[1]}
-    check.expect("scan_chains", flops == stitched, f"{len(stitched)} of {len(flops)} scan flops on a chain")
+    if not used_flops:
+        check.expect("scan_chains", flops == stitched, f"{len(stitched)} of {len(flops)} scan flops on a chain")
+    else:
+        chain_of = {flop: chain for chain in chains for flop in chain[1]}
+        for name, entry in sorted(used_flops.items()):
+            master = design["components"].get(name, ("none",))[0]
+            chain = chain_of.get(name)
+            found = f"on chain {chain[0]} of {sorted(chain[2])}" if chain else "on no chain"
+            check.expect("scan_chains", master.startswith("SDFH") and chain is not None
+                         and chain[2] == {entry["domain"]} and domain(name) == entry["domain"],
+                         f"spare flop {name} ({master}) in use as {entry.get('function')}, "
+                         f"clocked by {domain(name)}, "
+                         f"{found}, {entry['domain']} in the spare map")
+        flops |= set(used_flops)
+        free = sorted(stitched - flops)
+        check.expect("scan_chains", flops == stitched,
+                     f"{len(stitched & flops)} of {len(flops)} scan flops on a chain ({len(used_flops)} spare in use), "
+                     + (f"{len(free)} free spare flops on a chain {free[:3]}" if free else "no free spare flop on one"))
 
     check.close()
     opened = len(check.failed_keys & set(check.pending))
