@@ -147,7 +147,7 @@ ci-place: $(PNR_DIR)/5_scan_stitch.odb scripts/check_layout.py
 ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
 
-ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place
+ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute
 
 # Sign-off
 # signoff-layout runs the layout and timing groups alone, which takes a
@@ -166,6 +166,7 @@ signoff: $(PNR_DIR)/final.gds
 	$(CHECK_LAYOUT) $(PNR_DIR)/final.def || status=1; \
 	$(MAKE) signoff-polarity || status=1; \
 	$(MAKE) signoff-g12 || status=1; \
+	$(MAKE) signoff-mute || status=1; \
 	exit $$status
 
 # Model analyses outside CI

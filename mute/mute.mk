@@ -127,7 +127,7 @@ $(MUTE_PNR_DIR)/final.gds: $(MUTE_PNR_DIR)/final.odb flow/merge_gds.py flow/sett
 	  > $(MUTE_PNR_DIR)/final_gds.log 2>&1 || { tail -5 $(MUTE_PNR_DIR)/final_gds.log; exit 1; }
 	tail -1 $(MUTE_PNR_DIR)/final_gds.log
 
-.PHONY: mute-patch mute-edit mute-route mute-layout mute-gds
+.PHONY: mute-patch mute-edit mute-route mute-layout mute-gds mute-image
 mute-edit: $(MUTE_PNR_DIR)/1_edit.odb
 mute-route: $(MUTE_PNR_DIR)/2_route.def
 mute-layout: $(MUTE_PNR_DIR)/final.odb
@@ -189,3 +189,41 @@ mute-checks: $(MUTE_DESIGN_JSON) $(MUTE_PNR_DIR)/final.odb
 	grep -E '^(PASS|FAIL)' $(MUTE_CHECKS_DIR)/spares.log; \
 	$(MAKE) --no-print-directory mute-spare-faults || status=1; \
 	exit $$status
+
+# Picture of the fix: its spares and nets over the grade's routing
+mute-image: $(MUTE_PNR_DIR)/final.odb mute/image.py flow/image.py flow/settings.tcl
+	$(PYTHON_KLAYOUT) mute/image.py --settings flow/settings.tcl --width $(IMAGE_WIDTH) \
+	  --map $(MUTE_SPARE_MAP) --nets $(MUTE_PNR_DIR)/1_edit_nets.txt $(MUTE_PNR_DIR)/final.def $(MUTE_PNR_DIR)/final.png
+
+# Sign-off of the fix
+# The grade's layout is built first by signoff-g12 in make signoff, then the
+# fix, the whole sign-off and the project's checks on it.
+signoff-mute: $(MUTE_DESIGN_JSON)
+	$(MAKE) --no-print-directory mute-gds
+	status=0; \
+	$(SIGNOFF) run $(MUTE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory mute-checks || status=1; \
+	exit $$status
+
+release-mute: $(MUTE_DESIGN_JSON)
+	$(SIGNOFF) run $(MUTE_CONFIG) --release --out build/signoff-release-mute
+
+# CI: the fix's lock, design and bench checks, and its six faults
+MUTE_CI_GROUPS ?= lock,design,bench,faults
+ci-mute: $(MUTE_DESIGN_JSON)
+	$(SIGNOFF) run $(MUTE_CONFIG) --only $(MUTE_CI_GROUPS) --out build/signoff-ci-mute
+
+# Hand-off views of the fix
+# A fourth pass of the hand-off rules, whose abstract is compared with the
+# grade's, since the fix keeps the grade's pins and outline.
+MUTE_HANDOFF_DIR ?= $(MUTE_BUILD)/handoff
+mute-handoff: $(MUTE_DESIGN_JSON) g12-handoff
+	$(MUTE_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(MUTE_HANDOFF_DIR) \
+	  HANDOFF_ODB=$(abspath $(MUTE_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(MUTE_PNR_DIR)/final.gds) \
+	  HANDOFF_REFERENCE_LEF=$(G12_HANDOFF_DIR)/rueda_dtx.lef
+
+ifndef ECO_HANDOFF_PASS
+handoff: mute-handoff
+endif
+
+.PHONY: signoff-mute release-mute ci-mute mute-handoff

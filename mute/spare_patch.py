@@ -865,6 +865,10 @@ def main():
     parser.add_argument("--chain-spread", type=float, default=0.10,
                         help="largest relative difference of chain lengths")
     parser.add_argument("--avoid", action="append", default=[], help="spare that the patch must not use")
+    parser.add_argument("--buffer-length", type=float, default=80.0,
+                        help="um of load distance above which a new net is buffered")
+    parser.add_argument("--buffer-reach", type=float, default=20.0,
+                        help="um from the driver beyond which a load goes behind the buffer")
     parser.add_argument("--timeout", type=int, default=60)
     parser.add_argument("--work", required=True)
     parser.add_argument("-o", "--output", required=True, help="pin connections for the layout stage")
@@ -1069,6 +1073,45 @@ def main():
         scan_rows.append({"flop": spare["spare"], "chain": chain_index, "after": previous, "before": following,
                           "length": lengths[chain_index], "scan_enable": enable})
     log(f"scan: chain lengths {min(lengths)} to {max(lengths)}")
+
+    # Buffers on long fix nets
+    # A spare gate or flop (x1) cannot drive a net that runs far across the
+    # block within the slew limit, so where a new net's loads add up to more
+    # than --buffer-length from its driver, the loads beyond --buffer-reach go
+    # behind the free spare buffer nearest to them.
+    where = {item["spare"]: item["place"] for item in inventory}
+
+    def place(inst):
+        return where.get(inst) or places.get(inst)
+
+    output_pins = {"Y", "QN"}
+    buffered = []
+    for net in sorted(new_nets):
+        drivers = [(i, p) for i, p, n in connections if n == net and p in output_pins]
+        loads = [(k, (i, p)) for k, (i, p, n) in enumerate(connections) if n == net and p not in output_pins]
+        if len(drivers) != 1 or not loads:
+            continue
+        origin = place(drivers[0][0])
+        length = sum(manhattan(origin, place(i)) for _, (i, _) in loads)
+        far = [(k, (i, p)) for k, (i, p) in loads if manhattan(origin, place(i)) > arguments.buffer_reach]
+        if length <= arguments.buffer_length or not far:
+            continue
+        target = centroid([place(i) for _, (i, _) in far])
+        taken = {entry[0] for entry in connections}
+        free = [s for s in inventory if s["kind"] == "buf" and s["spare"] not in taken]
+        if not free:
+            sys.exit(f"spare_patch: no free spare buffer for {net}")
+        buffer = min(free, key=lambda s: (manhattan(s["place"], target), s["spare"]))
+        out = f"{net}_buffered"
+        new_nets.add(out)
+        for k, (i, p) in far:
+            connections[k] = [i, p, out]
+        connections += [[buffer["spare"], "A", net], [buffer["spare"], "Y", out]]
+        functions_to_play.append({"function": f"BUF to the far loads of {net}", "kind": "buf", "pins": {}})
+        chosen[len(functions_to_play) - 1] = dict(buffer, target=target,
+                                                  distance=manhattan(buffer["place"], target))
+        buffered.append(f"{net} ({length:.0f} um, {len(far)} far loads)")
+    log(f"buffers: {len(buffered)} long nets buffered{': ' if buffered else ''}{', '.join(buffered)}")
 
     # Released spare pins
     # The mux's select inverter stays on its own net unless it is used, so an

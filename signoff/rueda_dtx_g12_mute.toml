@@ -135,9 +135,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The fix changes the pins of 207 nets: 83 new ones, the tie nets and mux
+# The fix changes the pins of 211 nets: 87 new ones, the tie nets and mux
 # select nets of the spares it uses, the registers' old next-state nets, the
 # chain links and the nets that it taps.
 [[goal]]
 figure = "nets_rerouted"
-max = 210
+max = 215
