@@ -82,7 +82,7 @@ def net_layers(def_path):
 
 # Logical patch
 
-def logical_patch(old, new, changed_patterns, twins, tops, places, prefix, timeout, log):
+def logical_patch(old, new, changed_patterns, twins, tops, places, prefix, timeout, log, lower_depth=0):
     old_registers = {n for n in old.instances if old.is_sequential(n)}
     new_registers = {n for n in new.instances if new.is_sequential(n)}
     added = sorted(new_registers - old_registers)
@@ -259,24 +259,45 @@ def logical_patch(old, new, changed_patterns, twins, tops, places, prefix, timeo
     register_values = {net: derive.leaf_values(("seq", name, pin)) for name in old_registers
                        for pin, net in old.instances[name][1].items() if pin in derive.OUTPUT_PINS}
     lowered = {}
+
+    def lower(net, depth):
+        """A net routed below M5 with the value of net, or None."""
+        if net in produced or net in new_outputs or net.startswith("1'b") or tops.get(net, 0) <= 4:
+            return net
+        value = old_values.get(net, register_values.get(net))
+        if value is not None:
+            same = by_value.get(value.tobytes())
+            opposite = by_value.get((~value).tobytes())
+            if same and not same[1][0] and same[0] != net:
+                return same[0]
+            if opposite and not opposite[1][0]:
+                out = fresh("net_")
+                patch["cells"].append({"name": fresh(""), "function": ("not", ("pin", "A")),
+                                       "pins": {"A": opposite[0]}, "output": out})
+                produced.add(out)
+                return out
+        # Failing that, the gates that drive the net may be copied onto lower
+        # inputs. This took the taps above M4 from 12 to 6 nets for 24 more
+        # spares and left M5 to M7 changed all the same, so it is off.
+        if depth == 0 or old.leaf(net) is not None:
+            return None
+        tree, inputs = old.gate(net)
+        pins = {}
+        for pin, source in inputs.items():
+            pins[pin] = lower(source, depth - 1)
+            if pins[pin] is None:
+                return None
+        out = fresh("net_")
+        patch["cells"].append({"name": fresh(""), "function": tree, "pins": pins, "output": out})
+        produced.add(out)
+        return out
+
     for cell in list(patch["cells"]):
         for pin, net in cell["pins"].items():
             if net in produced or net in new_outputs or net.startswith("1'b") or tops.get(net, 0) <= 4:
                 continue
             if net not in lowered:
-                value = old_values.get(net, register_values.get(net))
-                lowered[net] = net
-                if value is not None:
-                    same = by_value.get(value.tobytes())
-                    opposite = by_value.get((~value).tobytes())
-                    if same and not same[1][0] and same[0] != net:
-                        lowered[net] = same[0]
-                    elif opposite and not opposite[1][0]:
-                        out = fresh("net_")
-                        patch["cells"].append({"name": fresh(""), "function": ("not", ("pin", "A")),
-                                               "pins": {"A": opposite[0]}, "output": out})
-                        produced.add(out)
-                        lowered[net] = out
+                lowered[net] = lower(net, lower_depth) or net
             cell["pins"][pin] = lowered[net]
     kept = sorted(n for n, m in lowered.items() if m == n)
     log(f"taps above M4: {len(lowered)}, {len(lowered) - len(kept)} moved to lower nets, kept {', '.join(kept)}")
@@ -869,6 +890,8 @@ def main():
                         help="um of load distance above which a new net is buffered")
     parser.add_argument("--buffer-reach", type=float, default=20.0,
                         help="um from the driver beyond which a load goes behind the buffer")
+    parser.add_argument("--lower-depth", type=int, default=0,
+                        help="gates that may be copied to move a tap off a net routed above M4")
     parser.add_argument("--timeout", type=int, default=60)
     parser.add_argument("--work", required=True)
     parser.add_argument("-o", "--output", required=True, help="pin connections for the layout stage")
@@ -891,7 +914,8 @@ def main():
     design = read_def(arguments.def_file)
     places = component_places(design, lef_sizes(arguments.lef))
     twins = [tuple(item.split("=", 1)) for item in arguments.twin]
-    patch, added = logical_patch(old, new, arguments.changed, twins, tops, places, "mute", arguments.timeout, log)
+    patch, added = logical_patch(old, new, arguments.changed, twins, tops, places, "mute", arguments.timeout, log,
+                                 arguments.lower_depth)
 
     # Mapping
     ports = write_logic(patch, work / "logic.v")
