@@ -41,14 +41,16 @@ Scoreboard package
      - builds a model for one value of ``INTERP_TAPS``
    * - ``set_sine_row(row, word)``
      - loads one of the 256 table rows, which stay through every start
-   * - ``start(plan)``
-     - clears all state, puts the plan in force with tag 0 and both coefficient sets loaded
+   * - ``start(plan, invert, mute)``
+     - clears all state, puts the plan in force with tag 0 and both coefficient sets loaded, with the
+       polarity and the overload mute in force (both 0 if left out)
    * - ``push_sample(i, q, gap)``
      - adds sample ``n``, then computes steps ``2n`` and ``2n + 1``
    * - ``switch_plan(plan)``
      - puts the plan in force from the next pushed sample on
    * - ``steps_ready()``
-     - number of steps computed since the start, twice the samples pushed
+     - number of steps whose words are settled, twice the samples pushed, or two fewer while the
+       mute is in force
    * - ``pop_step()``
      - pulse nibble of the next step, or 0000 if none is ready
    * - ``steps_popped()``
@@ -59,8 +61,12 @@ Scoreboard package
      - independent copy with the whole state, for trying several alignments
    * - ``overload_events``
      - overload clears since the start, both stages, I and Q
+   * - ``muted_from``, ``mute_stage``, ``mute_text()``
+     - first silenced step and the stage whose clear muted (0 and 1 for the fourth-order I and Q
+       stages, 2 and 3 for the second-order ones), -1 while not muted, and both as a sentence
 
-Step ``m`` is ready once samples 0 to ``floor(m / 2)`` have been pushed. The
+Step ``m`` is ready once samples 0 to ``floor(m / 2)`` have been pushed, or
+two steps later with the mute in force. The
 content of a sample reaches the modulators later than that. Q of sample ``n``
 is the phase-0 value of step ``2 (n + 5 + K)``, and I of sample ``n`` reaches
 the same step through the alignment filter, whose main tap has a delay of 5.
@@ -103,6 +109,10 @@ models follow the readings below.
    * - FIFO words 0 to 4
      - gap flag and tag are zero
      - never, since tag 0 is in force at the start
+   * - Two clears that silence the same first word
+     - the clear of the earlier step names the stage, and within a step I comes before Q and the
+       fourth-order stage before the second-order one
+     - only the stage that the models report, never a word
 
 The plan-switch run below reaches ``abs(vq)`` of 2,048, so the RTL must form
 ``vq`` the same way.
@@ -139,6 +149,27 @@ for each polarity. All 28 runs agree in every one of their 6,000 nibbles, and
 the model gives 0000 when no step is ready in either polarity. A copy of the
 SystemVerilog model that ignores INVERT fails every inverted run (6,000
 nibbles differ from step 0).
+
+In release 1.3 both models carry OVERLOAD_MUTE as it is in force, taken at
+the start like INVERT. The Python model finds the first clear of each stage
+and path, and silences every word from the earliest of step ``m - 2`` for a
+fourth-order clear in step ``m`` and step ``m + 1`` for a second-order one.
+The SystemVerilog model does the same step by step. While the mute is in
+force it holds back its two newest words, because a fourth-order clear two
+steps on can still silence them, so ``steps_ready()`` runs two steps behind
+the steps computed and ``pop_step()`` gives 0000 for a word it holds. Both
+report the first silenced step and the stage that muted.
+
+The test patch of that release runs every case above with the mute in force
+as well, and adds a notch kick for each tap count and polarity with the mute
+in force. Sixteen samples loop on I alone, the channel starts with its notch
+at 447 MHz and switches to 57 MHz at sample 252. The second-order stage sticks
+at one level after such a start, and the switch throws it into overload. Each
+of the four stages mutes first at some tap count, the second-order I stage at
+23 taps. All 70 runs agree in every word, in the first silenced step and in
+the stage. A copy of the SystemVerilog model whose second-order mute starts
+one step late fails the 4 notch kicks at 23 and 31 taps, and one whose
+fourth-order mute starts one step late fails 6 of the 10 runs at 23 taps.
 
 Results
 -------

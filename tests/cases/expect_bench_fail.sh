@@ -1,7 +1,9 @@
 #!/bin/sh
-# Bench run of release 1.1 with a fault patch: tests/cases/expect_bench_fail.sh PATCH TEST [WORK]
-# The copy is made from the committed sources with eco/rtl.patch and eco/test.patch. The check
-# passes only if the run passes without the fault and ends in BENCH FAIL with it.
+# Bench run of a release with a fault patch: tests/cases/expect_bench_fail.sh PATCH TEST [WORK]
+# The copy is made from the committed sources with the release's patches, eco/rtl.patch and
+# eco/test.patch unless RELEASE_PATCHES names others. With RELEASE_PERIODS naming a speed grade's
+# periods.sdc, both copies run at that grade's clocks. The check passes only if the run passes
+# without the fault and ends in BENCH FAIL with it.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,6 +11,8 @@ name=$(basename "$1" .patch)
 test_name=$2
 work=${3:-$root/build/checks/faults/$name}
 run=${BENCH_RUN:-$root/tools/sim_bench.sh}
+patches=${RELEASE_PATCHES:-eco/rtl.patch eco/test.patch}
+periods=${RELEASE_PERIODS:-}
 
 fail() {
     echo "FAULT FAIL $name: $*"
@@ -25,11 +29,16 @@ mkdir -p "$work/clean"
 work=$(cd "$work" && pwd)
 cd "$root" || fail "no project at $root"
 git ls-files -z -- rtl tb model design.json | xargs -0 cp --parents -t "$work/clean" || fail "cannot copy the sources"
-for file in eco/rtl.patch eco/test.patch; do
+for file in $patches; do
     patch -d "$work/clean" -p1 --batch --forward --fuzz=0 --quiet < "$file" || fail "$file does not apply"
 done
+if [ -n "$periods" ]; then
+    python3 grade/design_json.py --design "$work/clean/design.json" --periods "$periods" \
+        --sdc "$(dirname "$periods")/func.sdc" -o "$work/clean/design.json" || fail "no clocks from $periods"
+fi
 cp -r "$work/clean" "$work/faulty"
-# The fault names its files under build/eco/src, as sign-off plants it at the project's root
+# The fault names its files under build/eco/src or build/mute/src, as sign-off plants it at the
+# project's root
 patch -d "$work/faulty" -p4 --batch --forward --fuzz=0 --quiet < "$fault" || fail "the fault does not apply"
 
 # A run that ends without a verdict is neither
