@@ -227,3 +227,20 @@ handoff: mute-handoff
 endif
 
 .PHONY: signoff-mute release-mute ci-mute mute-handoff
+
+# Faulty patches that the mute and polarity runs must catch in the 1.3 copy,
+# outside sign-off, as for release 1.1
+MUTE_FAULTS ?= tests/cases/mute_without_enable.patch:mute tests/cases/mute_mid_stream.patch:mute \
+  tests/cases/mute_status_clear_releases.patch:mute tests/cases/mute_hidden_after_clear.patch:mute \
+  tests/cases/mute_polarity_idle_inverted.patch:polarity tests/cases/mute_polarity_mid_stream.patch:polarity
+
+mute-faults: $(MUTE_PATCHES) tests/cases/expect_bench_fail.sh
+	status=0; \
+	for entry in $(MUTE_FAULTS); do \
+	  fault=$${entry%%:*}; run=$${entry##*:}; \
+	  RELEASE_PATCHES="$(MUTE_PATCHES)" RELEASE_PERIODS=$(G12_CONSTRAINTS)/periods.sdc \
+	    tests/cases/expect_bench_fail.sh $$fault $$run $(MUTE_CHECKS_DIR)/faults/$$(basename $$fault .patch) || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: mute-faults

@@ -109,6 +109,29 @@ reason = "the last flop of each chain drives scan_out, which carries chain data 
 
 # Faults of the change that the mute run must catch, planted in the 1.3 copy,
 # and release 1.1's two polarity faults aimed at the same copy
+[[fault]]
+patch = "tests/cases/mute_without_enable.patch"
+fails = "bench:run/test=mute"
+
+[[fault]]
+patch = "tests/cases/mute_mid_stream.patch"
+fails = "bench:run/test=mute"
+
+[[fault]]
+patch = "tests/cases/mute_status_clear_releases.patch"
+fails = "bench:run/test=mute"
+
+[[fault]]
+patch = "tests/cases/mute_hidden_after_clear.patch"
+fails = "bench:run/test=mute"
+
+[[fault]]
+patch = "tests/cases/mute_polarity_idle_inverted.patch"
+fails = "bench:run/test=polarity"
+
+[[fault]]
+patch = "tests/cases/mute_polarity_mid_stream.patch"
+fails = "bench:run/test=polarity"
 
 # Changes against the grade's layout
 # A metal-only fix: every cell of 1.2 stays where it was, with its size and
