@@ -243,7 +243,8 @@ def logical_patch(old, new, changed_patterns, twins, tops, places, prefix, timeo
                 replaced, target = found_substitution
                 log(f"  {name.split('$')[0]}: one gate on {replaced}")
                 for reader, reader_pin in old.loads[replaced]:
-                    patch["moves"].append({"inst": reader, "pin": reader_pin, "net": target, "old": replaced})
+                    patch["moves"].append({"inst": reader, "pin": reader_pin, "net": target, "old": replaced,
+                                           "register": name})
                 continue
             target = layout_net(net)
             log(f"  {name.split('$')[0]}: copied cone")
@@ -949,18 +950,37 @@ def main():
 
     reads = defaultdict(list)
     for move in patch["moves"]:
-        reads[final_net(move["net"])].append(f"{move['inst']}/{move['pin']}")
+        register = move.get("register", move["inst"]).split("$")[0]
+        reads[final_net(move["net"])].append(f"{register} {'D' if 'register' in move else move['pin']}")
     for register, pins in patch["registers"].items():
         for pin, net in pins.items():
             if pin not in derive.OUTPUT_PINS:
-                reads[final_net(net)].append(f"{register}/{pin}")
+                reads[final_net(net)].append(f"{register.split('$')[0]} {pin}")
+
+    # Each gate is named by the register pins that it feeds, through the
+    # other gates of the fix
+    readers = defaultdict(list)
+    for cell in cells:
+        for pin, net in cell["pins"].items():
+            if pin != "Y":
+                readers[net].append(cell["pins"]["Y"])
+
+    def sinks(net, seen):
+        if net in seen:
+            return set()
+        seen.add(net)
+        found = set(reads.get(net, []))
+        for following in readers.get(net, []):
+            found |= sinks(following, seen)
+        return found
 
     functions_to_play = []
     for index, cell in enumerate(cells):
         kind = KIND_OF_MASTER[cell["master"]]
         out = cell["pins"]["Y"]
-        label = ", ".join(reads.get(out, [])) or f"gate {index}"
-        functions_to_play.append({"function": f"{kind.upper()} to {label}", "kind": kind, "pins": cell["pins"],
+        feeds = sorted(sinks(out, set()))
+        label = ("to " if reads.get(out) else "in the cone of ") + ", ".join(feeds) if feeds else f"gate {index}"
+        functions_to_play.append({"function": f"{kind.upper()} {label}", "kind": kind, "pins": cell["pins"],
                                   "output_pin": "Y"})
     register_outputs = {}
     for register in added:
