@@ -135,7 +135,8 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # joined once the bench passed and the RTL was frozen; the mutants take about
 # 16 minutes of the run. The polarity ECO adds the same groups on its patched
 # copy, and the 1.2 GHz grade its lock, design and bench checks and its own
-# flow through scan stitching with the same checks on that placement.
+# flow through scan stitching with the same checks on that placement. The
+# overload mute of release 1.3 adds its lock, design, bench and faults.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
@@ -153,8 +154,9 @@ ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute
 # signoff-layout runs the layout and timing groups alone, which takes a
 # fraction of the memory of a whole run. signoff builds everything to GDS,
 # then runs the whole sign-off, the project's own checks and the floorplan and
-# scan targets on the final layout, then the same on the polarity ECO and on
-# the 1.2 GHz grade, and fails if any of them failed.
+# scan targets on the final layout, then the same on the polarity ECO, on
+# the 1.2 GHz grade and on its overload mute fix, and fails if any of them
+# failed.
 LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
 signoff-layout: $(PNR_DIR)/final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout

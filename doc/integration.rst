@@ -112,6 +112,52 @@ the 1.2 GHz grade"), and the views from ``make g12-handoff`` on it, in
    * - Port budgets, modes, clock controllers, function, registers
      - unchanged
 
+Release 1.3
+-----------
+
+Release 1.3 adds the overload mute, OVERLOAD_MUTE in ``CTRL[4]``, to the
+1.2 GHz grade as a metal-only fix on 1.2's routed database: the cells are
+the spare cells of 1.2, released from their ties, and no cell is added,
+removed, moved or resized. The figures here come from the build of the
+commit that the README's release 1.3 section names (run record "Release 1.3,
+overload mute on the spares"), and the views from ``make mute-handoff``, in
+``build/mute/handoff``.
+
+For software, a channel that runs with OVERLOAD_MUTE in force falls silent at
+its first overload and reads OVERLOAD = 1 for as long as it is muted, even
+after STATUS_CLEAR. The sequence is to read STATUS, find OVERLOAD set on a
+channel with OVERLOAD_MUTE at 1, write CTRL with ENABLE = 0, wait for BUSY to
+clear, and enable the channel again once the cause is dealt with. Software
+written for 1.2 must keep ``CTRL[4]`` at 0, which leaves the block exactly
+as 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - Register map
+     - ``CTRL[4]`` is OVERLOAD_MUTE; every other register and bit as in 1.2
+   * - Timing views, netlist, SPEF, GDS
+     - differ and must be taken again: the fix's wires change the
+       parasitics of 211 nets, and the netlist names the used spares
+   * - Masks
+     - the base layers and V7, M8, V8 and M9 are 1.2's; M1 to M7 and V1 to
+       V6 change (run record, "Masks")
+   * - Scan chains
+     - the eight spare flops that the fix uses join chains of their own
+       domain (665 to 718 flops), so 1.2's scan patterns do not apply
+   * - Pins, pin order, outline, supply pins, M7 reservation, abstract
+     - unchanged (sign-off ``frozen``, abstract comparison of
+       ``make mute-handoff``)
+   * - Clocks, clock trees and the mean clock arrival at the registers
+     - unchanged: the spare flops were sinks of their domain's tree already,
+       and sign-off ``frozen`` holds the trees' cells, places and sinks
+   * - Power grid
+     - unchanged (M8 and M9 and their vias are frozen)
+   * - Port budgets, modes, clock controllers, constraints
+     - unchanged; the new registers need no constraint of their own
+
 Views
 -----
 

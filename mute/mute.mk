@@ -244,3 +244,11 @@ mute-faults: $(MUTE_PATCHES) tests/cases/expect_bench_fail.sh
 	exit $$status
 
 .PHONY: mute-faults
+
+# Worst paths through the fix, for its run record
+mute-fix-paths: $(MUTE_PNR_DIR)/final.odb mute/fix_paths.tcl
+	$(MUTE_STAGE_ENV) $(PNR_CMD) mute/fix_paths.tcl > $(MUTE_PNR_DIR)/fix_paths.log 2>&1 \
+	  || { tail -20 $(MUTE_PNR_DIR)/fix_paths.log; exit 1; }
+	grep '^Fix: ' $(MUTE_PNR_DIR)/fix_paths.log
+
+.PHONY: mute-fix-paths

@@ -1,4 +1,4 @@
-.. Written by mute/map_table.py from the spare map of commit 5170d4a (make mute-patch); do not edit.
+.. Written by mute/map_table.py from the spare map of commit fe669ae (make mute-patch); do not edit.
 
 Release 1.3: spare map
 ======================

@@ -41,3 +41,17 @@ rueda_dtx_g12,setup_slack_ns,0.01311
 rueda_dtx_g12,synth_cells,71293
 rueda_dtx_g12,timed_endpoints,68077
 rueda_dtx_g12,wire_length_um,372598
+rueda_dtx_g12-mute,bench_samples_per_kcycle,1000
+rueda_dtx_g12-mute,cell_area_um2,11687.9
+rueda_dtx_g12-mute,core_area_um2,33260.1
+rueda_dtx_g12-mute,die_area_um2,35540.7
+rueda_dtx_g12-mute,excepted_endpoints,2646
+rueda_dtx_g12-mute,exceptions,32
+rueda_dtx_g12-mute,hold_slack_ns,0.009346
+rueda_dtx_g12-mute,max_delays_ns,12.4999
+rueda_dtx_g12-mute,period_ns,0.8333
+rueda_dtx_g12-mute,power_mw,96.7314
+rueda_dtx_g12-mute,setup_slack_ns,0.013096
+rueda_dtx_g12-mute,synth_cells,70471
+rueda_dtx_g12-mute,timed_endpoints,68125
+rueda_dtx_g12-mute,wire_length_um,377360
