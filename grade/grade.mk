@@ -43,7 +43,8 @@ g12-floorplan g12-global-place g12-place g12-cts g12-global-route g12-route g12-
 # Spare cells
 # The check reads a stage's DEF, by default the final one. A copy of it
 # without the ring's spare flops must fail it, and so must a copy with one
-# cluster a gate short. Before legalization the placer's repair buffers stand
+# cluster a gate short, each with its own miss, so that a crash of the check
+# does not pass for the fault. Before legalization the placer's repair buffers stand
 # far from their logic, so the check judges a legalized stage only (49.6 um
 # at 5_scan_stitch, 21.0 um in the final DEF).
 G12_SPARES_STAGE ?= final
@@ -56,13 +57,15 @@ g12-spares-fault: scripts/check_spares.py tests/cases/strip_ring_spares.py
 	mkdir -p $(G12_BUILD)/spares-fault
 	$(PYTHON) tests/cases/strip_ring_spares.py $(G12_PNR_DIR)/$(G12_SPARES_STAGE).def \
 	  $(G12_BUILD)/spares-fault/no_ring_spares.def
-	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_ring_spares.def
+	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_ring_spares.def > $(G12_BUILD)/spares-fault/no_ring_spares.log 2>&1
+	grep -m1 'clk_ring has .* no spare flop' $(G12_BUILD)/spares-fault/no_ring_spares.log
 
 g12-spare-kinds-fault: scripts/check_spares.py tests/cases/strip_spare_gate.py
 	mkdir -p $(G12_BUILD)/spares-fault
 	$(PYTHON) tests/cases/strip_spare_gate.py $(G12_PNR_DIR)/$(G12_SPARES_STAGE).def \
 	  $(G12_BUILD)/spares-fault/no_spare_xor.def
-	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_spare_xor.def
+	! $(CHECK_SPARES) $(G12_BUILD)/spares-fault/no_spare_xor.def > $(G12_BUILD)/spares-fault/no_spare_xor.log 2>&1
+	grep -m1 'cluster contents off the plan' $(G12_BUILD)/spares-fault/no_spare_xor.log
 
 # Pins of release 1.1
 # The grade's flow places its pins from this committed table. g12-pins writes
