@@ -221,6 +221,16 @@ The clk_ring minimum period grew because channel A's ``ring_out[4]`` now
 takes a copied cone of 21 spare gates across the ring node; it stays far
 below the ring's 10 ns.
 
+The release run on the same build, ``signoff run
+signoff/rueda_dtx_g12_mute.toml --release --out build/signoff-release-mute``,
+took 21 minutes with a largest process of 13.8 GB:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 93 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rueda_dtx_g12-mute: 31 passed; not applicable: antenna, rebuilt, levels
+
 Spares left
 -----------
 
@@ -318,7 +328,7 @@ Not done, and weaknesses
   1.1 and 1.2 were rebuilt on this machine from committed files, and 1.2's
   flow log gives the recorded figures (77,833 cells, hold 9.4 ps), but no
   byte comparison was made in this build. The release run of
-  ``rueda_dtx_g12-mute`` had not ended when this record was written.
+  ``rueda_dtx_g12-mute`` on this build passed (below).
 * The status-round check of the mute run allows about eight ring cycles,
   where a round takes about five. A second-order stage is made to clear
   first by retrying a plan switch until the model reports it, at most 60
