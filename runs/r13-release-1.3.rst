@@ -320,6 +320,14 @@ mute-checks`` and ``make mute-handoff`` ran beside the whole run, and no run
 was killed. The sum over all of a run's processes was not measured, so
 ``make signoff`` keeps the four whole runs in series.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 4b4bcb4 with an empty HOME passed in
+430 s, with nothing else running; the new group ``ci-mute`` ran the fix's
+design, bench and faults checks (``SIGNOFF PARTIAL rueda_dtx_g12-mute: 3
+passed``, lock not applicable in a clone).
+
 Not done, and weaknesses
 ------------------------
 
