@@ -8,7 +8,9 @@ until it is restarted. Every cell of the fix is a spare cell of release 1.2.
 This record follows the fix from the patch to sign-off. The layout and all
 figures below come from the build of commit fe669ae on this machine, with
 1.0, 1.1 and 1.2 rebuilt from their committed files first; the commits after
-it add the worst-path report, the records and the documents.
+it add the worst-path report, the records and the documents. A fresh clone of
+commit 095622c then rebuilt all four releases byte for byte and signed them
+off ("Clean clone", below).
 
 Patch
 -----
@@ -317,8 +319,79 @@ The whole run took 23 minutes with a peak of 13.6 GB (``/usr/bin/time
 minutes for the logic, timing and layout groups alone. The figure is the
 largest resident set of one process, as the timer gives it; ``make
 mute-checks`` and ``make mute-handoff`` ran beside the whole run, and no run
-was killed. The sum over all of a run's processes was not measured, so
-``make signoff`` keeps the four whole runs in series.
+was killed. The sum over all of a run's processes was not measured on this
+build; the clean clone's is below.
+
+Clean clone
+-----------
+
+A fresh clone of commit 095622c with an empty build folder ran ``make
+signoff``, with nothing beside it but the byte comparisons below and, for
+its last two minutes, the release run. It ended with exit 0 after
+2 h 25 min (8,696 s, 23:46 to 02:11 UTC). The largest process took 14.0 GB
+(``/usr/bin/time -v``), and the memory in use on the whole machine, sampled
+with ``free`` every 30 s, reached 28.0 GiB, during the sign-off run of
+``rueda_dtx-polarity``. That sum is the first measured for a whole run: two
+whole runs side by side would not fit the machine's 48 GiB with margin, so
+``make signoff`` keeps them in series.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup / hold (ps)
+     - Project checks
+   * - ``rueda_dtx``
+     - SIGNOFF PASS, 28 checks
+     - +22.4 / +9.4
+     - pass (controllers, scan 664 to 716, reset, targets, layout)
+   * - ``rueda_dtx-polarity``
+     - SIGNOFF PASS, 30 checks
+     - +22.4 / +9.4
+     - pass, and both faulty patches fail the polarity run
+   * - ``rueda_dtx_g12``
+     - SIGNOFF PASS, 30 checks
+     - +13.1 / +9.3
+     - pass (pins, controllers at 0/187/609 ps, scan 664 to 717, reset,
+       targets, layout, spares within 21.0 um, both spare faults fail)
+   * - ``rueda_dtx_g12-mute``
+     - SIGNOFF PASS, 30 checks (faults 6 of 6)
+     - +13.1 / +9.3
+     - pass (pins, launching spares, controllers, scan 665 to 718, reset,
+       targets, layout and spares with the map, and the three broken copies
+       fail)
+
+The fix's summary line there reads ``synth_cells=70471``,
+``wire_length_um=3.7736e+05``, ``power_mw=96.731``,
+``setup_slack_ns=0.013096`` and ``hold_slack_ns=0.009346``, as on the
+build of fe669ae.
+
+Each release's final DEF, netlist and SPEF and its synthesized netlist are
+byte-identical with those of the working build of fe669ae, and so are 1.1's
+ECO patch and 1.3's spare map, edits, mapped logic and reference logic. The
+GDS files of all four are equal under KLayout's ``LayoutDiff``, and equal
+record by record once the date fields of their BGNLIB and BGNSTR records are
+blanked (246 date records in 1.0 and 1.1, 264 in 1.2 and 1.3); the same
+comparison finds 1.0 and 1.1 different. The comparison scripts were run
+outside the repository and are not committed. The final DEF of 1.3 lists the
+controller groups' members in the same order as the working build's.
+
+In the same clone, ``signoff run signoff/rueda_dtx_g12_mute.toml --release
+--out build/signoff-release-mute`` passed the release bars: SIGNOFF PASS, 30
+checks, with lock, antenna, rebuilt and levels not applicable (the clone has
+no lock folder to compare; the release run in the working checkout passed
+lock). It took 21 minutes with a largest process of 13.5 GB, and ran beside
+the last two minutes of ``make signoff``, the spare checks' broken copies.
+Its summary line equals the whole run's.
+
+``make mute-fix-paths`` there gave the worst paths through the fix as above
+(setup +179.9 ps, capture at SS, ``spare_25_flop_clk_bb`` to
+``spare_16_flop_clk_dsm``; hold +37.7 ps, shift at FF, out of
+``spare_51_flop_clk_dsm``). ``make handoff`` wrote and read back the views of
+all four releases in 3 minutes, with 1.3's abstract equal to 1.2's; the views
+of 1.1, 1.2 and 1.3 (abstract, netlist, SS and FF Liberty) are byte-identical
+with the working build's, whose 1.0 views had not been built.
 
 CI
 --
@@ -332,11 +405,6 @@ Not done, and weaknesses
 ------------------------
 
 * The masks above M4 change (V4 to M7); the pending list has the row.
-* No clean-clone ``make signoff`` of all four configurations was run: 1.0,
-  1.1 and 1.2 were rebuilt on this machine from committed files, and 1.2's
-  flow log gives the recorded figures (77,833 cells, hold 9.4 ps), but no
-  byte comparison was made in this build. The release run of
-  ``rueda_dtx_g12-mute`` on this build passed (below).
 * The status-round check of the mute run allows about eight ring cycles,
   where a round takes about five. A second-order stage is made to clear
   first by retrying a plan switch until the model reports it, at most 60
@@ -348,7 +416,8 @@ Not done, and weaknesses
 * The first layout's DEF and this one list the members of the two
   controllers' groups in different orders, from the same scripts and inputs;
   a rerun of the final stage on the same routed DEF gave this one byte for
-  byte, so the cause was not found.
+  byte, and so did the clean clone's whole rebuild, so the cause was not
+  found.
 * The chain-end rule of the layout check names the four launching spare
   flops by their spare names, which ``mute/check_launches.py`` holds to the
   map and the configuration; a new patch that moves them needs all three

@@ -217,8 +217,9 @@ count. Each row links the record that explains it.
      - 0
      - 77,833, 57.2%
    * - :doc:`r13-release-1.3`
-     - fe669ae (release 1.3, metal-only fix on 1.2's database)
-     - sign-off of rueda_dtx_g12-mute, whole (``--record``) and release bars: SIGNOFF PASS
+     - fe669ae (release 1.3, metal-only fix on 1.2's database); clean clone of 095622c
+     - sign-off of rueda_dtx_g12-mute, whole (``--record``) and release bars: SIGNOFF PASS;
+       ``make signoff`` of all four releases in the clean clone, byte for byte: SIGNOFF PASS
      - +13.1 (worst of all clocks)
      - 0
      - +9.3
