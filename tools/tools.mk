@@ -4,6 +4,7 @@ SYNTH_CMD ?= gatesyn
 PNR_CMD ?= laypnr -threads 4 -no_splash -exit
 SIM_CMD ?= poppy sim --threads 4
 EQUIV_CMD ?= tclsh tools/equiv.tcl
+EQUIV_GATES_CMD ?= tclsh tools/equiv_gates.tcl
 SPARE_MAP_CMD ?= gatesyn tools/spare_map.tcl {input} {output}
 
 # RTL sources, from design.json
