@@ -16,7 +16,8 @@ PNR_CONSTRAINTS ?= constraints
 PNR_GRADE ?=
 SDC_FILES := $(wildcard constraints/*.sdc) $(if $(PNR_GRADE),$(wildcard $(PNR_CONSTRAINTS)/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl \
-  $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl flow/reference_pins.tcl flow/spares.tcl grade/release_1_1_pins.txt)
+  $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl flow/reference_pins.tcl flow/spares.tcl grade/release_1_1_pins.txt) \
+  $(if $(PNR_GATED),flow/gated.tcl flow/gate_place.tcl)
 ECO_STAGE_FILES := $(if $(PNR_GRADE),flow/leakage.tcl)
 PYTHON ?= python3
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -29,6 +30,10 @@ include flow/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
 include mute/mute.mk
+include gated/gated.mk
+include tools/gated.mk
+include power/power.mk
+include tests/gating/gating.mk
 
 .PHONY: all ci ci-place ci-signoff ci-equiv floorplan pdn scan-swap global-place scan-stitch place \
         cts global-route route eco final gds check-layout layout-image signoff-early \
@@ -136,7 +141,10 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # 16 minutes of the run. The polarity ECO adds the same groups on its patched
 # copy, and the 1.2 GHz grade its lock, design and bench checks and its own
 # flow through scan stitching with the same checks on that placement. The
-# overload mute of release 1.3 adds its lock, design, bench and faults.
+# overload mute of release 1.3 adds its lock, design, bench and faults, and
+# the clock gating of release 1.4 its lock, design and bench checks, its flow
+# through scan stitching with the same checks, and the equivalence of its
+# synthesized netlist with the reference, gates read as enables.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
@@ -148,15 +156,15 @@ ci-place: $(PNR_DIR)/5_scan_stitch.odb scripts/check_layout.py
 ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
 
-ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute
+ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute ci-gated ci-gated-place ci-gated-equiv
 
 # Sign-off
 # signoff-layout runs the layout and timing groups alone, which takes a
 # fraction of the memory of a whole run. signoff builds everything to GDS,
 # then runs the whole sign-off, the project's own checks and the floorplan and
 # scan targets on the final layout, then the same on the polarity ECO, on
-# the 1.2 GHz grade and on its overload mute fix, and fails if any of them
-# failed.
+# the 1.2 GHz grade, on its overload mute fix and on its clock-gated layout,
+# and fails if any of them failed.
 LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
 signoff-layout: $(PNR_DIR)/final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout
@@ -169,6 +177,7 @@ signoff: $(PNR_DIR)/final.gds
 	$(MAKE) signoff-polarity || status=1; \
 	$(MAKE) signoff-g12 || status=1; \
 	$(MAKE) signoff-mute || status=1; \
+	$(MAKE) signoff-gated || status=1; \
 	exit $$status
 
 # Model analyses outside CI

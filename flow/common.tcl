@@ -96,7 +96,9 @@ proc report_mode_slack {title} {
 # and the bar is back in place before hold repair.
 proc repair_setup {args} {
     repair_timing -setup {*}$args
-    if {[worst_slack -max] < 0} {
+    if {[worst_slack -max] < 0 && $::gated} {
+        swap_failing_paths_to_slvt
+    } elseif {[worst_slack -max] < 0} {
         unset_dont_use $::slvt_cells
         repair_timing -setup -sequence vt_swap {*}$args
         set_dont_use $::slvt_cells

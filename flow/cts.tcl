@@ -19,6 +19,9 @@ foreach inst [[block] getInsts] {
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            if {$gated} {
+                set iterm [gate_clock_input $iterm]
+            }
             lappend macro_clocks $iterm [$iterm getNet]
             $iterm disconnect
         }
@@ -27,6 +30,16 @@ foreach inst [[block] getInsts] {
 
 # Tree build, with the layout tool's bound on skew
 source [file join $root tools pnr_cts.tcl]
+
+# Roots of the gated trees
+if {$gated} {
+    foreach controller $tree_root_trim {
+        trim_tree_root $controller
+    }
+    foreach {controller master} $tree_root_delay {
+        delay_tree_root $controller $master
+    }
+}
 
 # Macro clock pins on the register trees
 # Each macro clock pin gets a buffer of its own beside the leaf buffer nearest
@@ -90,6 +103,13 @@ foreach {iterm net} $macro_clocks {
             set source [[[$parent getInst] findITerm A] getNet]
         }
     }
+    if {$gated} {
+        # The macro's clock gate takes the buffer's place, beside the macro
+        $iterm connect $source
+        puts [format "Clock tree: %s/%s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName]]
+        incr index
+        continue
+    }
     set buffer [odb::dbInst_create [block] $buffer_master macro_clock_buffer_$index]
     set branch [odb::dbNet_create [block] macro_clock_$index]
     $branch setSigType CLOCK
@@ -113,6 +133,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_setup
+if {$gated && $power_recovery > 0} {
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+    report_design_size "Power recovery"
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold in the sign-off modes
@@ -128,5 +152,8 @@ report_clock_slack "Clock tree"
 report_clock_slack "Clock tree" min
 report_mode_slack "Clock tree"
 report_tree_targets "Clock tree"
+if {$gated} {
+    report_unclocked "Clock tree"
+}
 
 save_stage 7_cts

@@ -46,3 +46,6 @@ report_tree_targets Final
 add_signoff_modes
 read_spef $result_dir/final.spef
 report_mode_slack Final
+if {$gated} {
+    report_unclocked Final
+}

@@ -20,6 +20,8 @@ TABLE_COLOURS = ("#a6d4ae", "#2e6b3a")
 SPARE_COLOURS = ("#f5c400", "#000000")
 RING_SPARE_COLOURS = ("#00b4b4", "#000000")
 SPARE_MARKER_SIZE = 3.0
+GATE_COLOURS = ("#d0008c", "#d0008c")
+GATE_MARKER_SIZE = 4.0
 FIFO_COLOURS = ("#c6a2dc", "#5b2478")
 INK = "#000000"
 PAPER = "#ffffff"
@@ -298,6 +300,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--spares", help="name prefix of spare cells, which are marked")
+    parser.add_argument("--gates", help="part of the name of clock gate instances, which are marked")
     parser.add_argument("def_file")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -369,6 +372,7 @@ def main():
     cell_layers = {port: picture.layer(colour, INK) for port, colour in DOMAIN_COLOURS.items()}
     spare_layer = picture.layer(*SPARE_COLOURS)
     ring_spare_layer = picture.layer(*RING_SPARE_COLOURS)
+    gate_layer = picture.layer(*GATE_COLOURS, width=2, hollow=True)
     boundary_layer = picture.layer(INK)
     target = db.DBox(die.left - MARGIN, die.bottom - FOOTER, die.right + MARGIN, die.top + HEADER)
     labels = Labels(picture, [INK, *DOMAIN_COLOURS.values()], target.width() / arguments.width)
@@ -423,6 +427,16 @@ def main():
             (ring_spare_layer if ring else spare_layer).insert(square(centre, SPARE_MARKER_SIZE))
         caption = "large squares: spare clusters, cyan with clk_ring flops; small squares and lines: clock trees"
         print(f"image: {len(clusters)} spare clusters marked")
+
+    # Clock gates, a ring round each
+    if arguments.gates:
+        gates = [name for name in masters if arguments.gates in name and masters[name].startswith("ICG")]
+        if not gates:
+            sys.exit(f"image: no clock gate named *{arguments.gates}* in the layout")
+        for name in gates:
+            gate_layer.insert(square(boxes[name].center(), GATE_MARKER_SIZE))
+        caption += "; magenta: clock gates"
+        print(f"image: {len(gates)} clock gates marked")
 
     # Boundary, dashed from the core's south edge into the header
     dash = 2.0

@@ -47,10 +47,12 @@ foreach inst [[block] getInsts] {
     if {$rvt eq "" || [$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [$inst isDoNotTouch] || [regexp $leakage_keep [$inst getName]]} {
         continue
     }
+    # Release 1.4 takes registers back too: a flop's clock pin draws less at
+    # RVT, and only cells that drive a clock net belong to the trees.
     set on_clock 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && (!$::gated || [$iterm isOutputSignal])} {
             set on_clock 1
         }
     }
@@ -66,9 +68,23 @@ foreach cell [get_cells *] {
     dict set sta_cells [get_full_name $cell] $cell
 }
 
+# Register names keep their bus brackets escaped in the database and bare in
+# the timer.
+proc sta_name {inst} {
+    return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
+proc db_inst {name} {
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        set inst [[block] findInst $name]
+    }
+    return $inst
+}
+
 proc cell_slack {inst} {
     set worst ""
-    foreach pin [get_pins -of_objects [dict get $::sta_cells [$inst getName]]] {
+    foreach pin [get_pins -of_objects [dict get $::sta_cells [sta_name $inst]]] {
         if {[get_property $pin direction] ni {input output}} {
             continue
         }
@@ -91,7 +107,7 @@ proc restore_below {delay floor} {
         foreach path [find_timing_paths -path_delay $delay -slack_max $floor -scenes $::leakage_scenes \
                           -group_path_count 10000 -endpoint_path_count 1] {
             foreach point [get_property $path points] {
-                set inst [[block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+                set inst [db_inst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
                 if {$inst ne "NULL" && [dict exists $::swapped $inst]} {
                     $inst swapMaster [dict get $::swapped $inst]
                     dict unset ::swapped $inst

@@ -14,6 +14,11 @@ foreach tie_pin [get_lib_pins -quiet {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75
 }
 repair_design
 
+# Clock gates beside their sinks
+if {$gated} {
+    source [file join $root flow gate_place.tcl]
+}
+
 # Legalization
 detailed_placement
 optimize_mirroring

@@ -121,6 +121,7 @@ set wire_rc_layer_clock M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 50
+set cts_extra_args {}
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_reach 15.0
@@ -190,4 +191,11 @@ set crossing_launch {(^|[./])(u_fifo[./](write_gray|read_gray|write_active|read_
 set grade [setting_from_env PNR_GRADE ""]
 if {$grade ne ""} {
     source [file join $root flow grade_$grade.tcl]
+}
+
+# Clock gating
+# Release 1.4 is the 1.2 GHz grade with clock gates, and adds its own settings.
+set gated [setting_from_env PNR_GATED 0]
+if {$gated} {
+    source [file join $root flow gated.tcl]
 }

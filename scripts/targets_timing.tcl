@@ -474,6 +474,18 @@ proc run_session {mode corner def_file dsm_ps bb_ps} {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 
+    # In shift.sdc scan_en is held at 1, and OpenSTA passes no rising edge
+    # through a clock gate whose test enable is a constant 1. The project's
+    # gates of release 1.4 are therefore timed with the test enable at 0 and
+    # the functional enable free, which times the same cells and wires.
+    if {$mode eq "shift"} {
+        set gates [get_cells -quiet -hierarchical *.u_gate_*.u_icg]
+        if {[llength $gates]} {
+            set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+            figure shift_gates_timed_open [llength $gates]
+        }
+    }
+
     # Periods against the configuration
     # A configuration at other clocks needs the constraints of its own grade,
     # or every figure here would be timed at the wrong periods.
