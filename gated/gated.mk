@@ -122,32 +122,6 @@ GATED_EQUIV_NETLIST ?= $(GATED_SYN_DIR)/rueda_dtx.v
 GATED_EQUIV_DIR ?= $(GATED_BUILD)/equiv-gates
 GATED_OPEN_GATES ?= u_gate_ram[0-9]?$$ u_fifo[.]u_gate_(write|read)$$ u_gate_(datapath|delay|history_early|history_late|sums)$$
 
-gated-equiv: $(GATED_REF_SYN_DIR)/rueda_dtx.v $(GATED_EQUIV_NETLIST) gated/open_gates.py
-	mkdir -p $(GATED_EQUIV_DIR)-input
-	$(PYTHON) gated/open_gates.py $(GATED_EQUIV_NETLIST) $(GATED_EQUIV_DIR)-input/rueda_dtx.v \
-	  $(foreach pattern,$(GATED_OPEN_GATES),--open '$(pattern)') > $(GATED_EQUIV_DIR)-input/open_gates.log
-	head -1 $(GATED_EQUIV_DIR)-input/open_gates.log
-	$(EQUIV_GATES_CMD) $(GATED_EQUIV_DIR)-input/rueda_dtx.v $(GATED_EQUIV_DIR) $(GATED_REF_SYN_DIR)/rueda_dtx.v \
-	  $(GATED_REF_SYN_DIR)/stages $(GATED_SYN_DIR)/stages > $(GATED_EQUIV_DIR).log 2>&1 || (tail -5 $(GATED_EQUIV_DIR).log; exit 1)
-	tail -2 $(GATED_EQUIV_DIR).log
-
-.PHONY: gated-equiv
-
-# A copy whose FCW, PHASE and GAIN gate stays shut in clk_bb's reset must
-# fail the proof, with one of that gate's registers named as differing. The
-# tool calls it inconclusive rather than not equal, because the gates'
-# counters have no partner in the reference.
-gated-equiv-fault: $(GATED_REF_SYN_DIR)/rueda_dtx.v $(GATED_SYN_DIR)/rueda_dtx.v gated/open_gates.py \
-    tests/cases/gate_closed_in_reset.py
-	mkdir -p $(GATED_EQUIV_DIR)-fault-input
-	$(PYTHON) tests/cases/gate_closed_in_reset.py $(GATED_SYN_DIR)/rueda_dtx.v $(GATED_EQUIV_DIR)-fault-input/closed.v
-	$(PYTHON) gated/open_gates.py $(GATED_EQUIV_DIR)-fault-input/closed.v $(GATED_EQUIV_DIR)-fault-input/rueda_dtx.v \
-	  $(foreach pattern,$(GATED_OPEN_GATES),--open '$(pattern)') > $(GATED_EQUIV_DIR)-fault-input/open_gates.log
-	! $(EQUIV_GATES_CMD) $(GATED_EQUIV_DIR)-fault-input/rueda_dtx.v $(GATED_EQUIV_DIR)-fault $(GATED_REF_SYN_DIR)/rueda_dtx.v \
-	  $(GATED_REF_SYN_DIR)/stages $(GATED_SYN_DIR)/stages > $(GATED_EQUIV_DIR)-fault.log 2>&1
-	grep -m1 'Verdict: .*u_chan_b[.]u_bb_ctrl[.]\(fcw\|phase\|gain\|tag\)[^ ]*:data differs' $(GATED_EQUIV_DIR)-fault/eqcheck.log
-
-.PHONY: gated-equiv-fault
 
 # The flow's count of unclocked endpoints must stop on a register whose clock
 # pin is taken off
@@ -156,3 +130,79 @@ gated-unclocked-fault: $(GATED_PNR_DIR)/7_cts.odb tests/cases/unclock_register.t
 	grep -m1 '^Fault: [0-9]* unclocked or untimed pins' $(GATED_PNR_DIR)/unclocked_fault.log
 
 .PHONY: gated-unclocked-fault
+
+# Project checks on the gated layout
+# The grade's recipes at its clocks, the pin table against 1.3's layout, the
+# layout check with the crossings of INVERT and OVERLOAD_MUTE, the spare
+# checks, the gate activity of the final netlist with its two faults, the
+# equivalence with the reference and its fault, and the flow's count of
+# unclocked endpoints and its fault.
+GATED_CROSSING_LAUNCH ?= (^|[./])(u_node[./](invert|overload_mute)|u_bb_ctrl[./](load_invert|load_mute))([^A-Za-z0-9_]|$$)
+GATED_CHECK_LAYOUT = $(CHECK_LAYOUT:--def=--crossing-launch '$(GATED_CROSSING_LAUNCH)' --def)
+
+gated-checks: $(GATED_DESIGN_JSON) $(GATED_PNR_DIR)/final.odb
+	mkdir -p $(GATED_CHECKS_DIR)
+	status=0; \
+	$(PYTHON) grade/release_pins.py $(GATED_PNR_DIR)/final.def --check $(G12_PINS) || status=1; \
+	$(GATED_MAKE) -k checks || status=1; \
+	$(GATED_CHECK_LAYOUT) $(GATED_PNR_DIR)/final.def > $(GATED_CHECKS_DIR)/layout.log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN)' $(GATED_CHECKS_DIR)/layout.log; tail -1 $(GATED_CHECKS_DIR)/layout.log; \
+	$(CHECK_SPARES) $(GATED_PNR_DIR)/final.def > $(GATED_CHECKS_DIR)/spares.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(GATED_CHECKS_DIR)/spares.log; \
+	$(MAKE) --no-print-directory g12-spares-fault g12-spare-kinds-fault G12_PNR_DIR=$(GATED_PNR_DIR) \
+	  G12_BUILD=$(GATED_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-gating GATING_NETLIST=$(GATED_PNR_DIR)/final.v \
+	  DESIGN_JSON=$(GATED_DESIGN_JSON) GATING_WORK=$(GATED_CHECKS_DIR)/gating || status=1; \
+	$(MAKE) --no-print-directory gating-faults DESIGN_JSON=$(GATED_DESIGN_JSON) \
+	  GATING_WORK=$(GATED_CHECKS_DIR)/gating GATING_FAULT_NETLIST=$(GATED_SYN_DIR)/rueda_dtx.v || status=1; \
+	$(MAKE) --no-print-directory gated-equiv || status=1; \
+	$(MAKE) --no-print-directory gated-equiv-fault || status=1; \
+	$(MAKE) --no-print-directory gated-unclocked-fault || status=1; \
+	exit $$status
+
+# Picture of the gated layout, with the clock gates marked
+gated-image: $(GATED_DESIGN_JSON)
+	$(GATED_MAKE) layout-image IMAGE_OPTIONS="--spares spare_ --gates u_gate_"
+
+# Sign-off of release 1.4
+# The layout is built first, then the whole sign-off and the project's checks
+# run on it.
+signoff-gated: $(GATED_DESIGN_JSON) $(GATED_COPY)
+	$(GATED_MAKE) gds
+	status=0; \
+	$(SIGNOFF) run $(GATED_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory gated-checks || status=1; \
+	exit $$status
+
+release-gated: $(GATED_DESIGN_JSON)
+	$(SIGNOFF) run $(GATED_CONFIG) --release --out build/signoff-release-gated
+
+# CI: the lock, design and bench checks of 1.4, its flow through scan
+# stitching with the layout check and sign-off's early checks, the
+# equivalence of the stitched netlist with the gated RTL and that of the
+# synthesized netlist with the reference
+GATED_CI_GROUPS ?= lock,design,bench
+ci-gated: $(GATED_DESIGN_JSON) $(GATED_COPY)
+	$(SIGNOFF) run $(GATED_CONFIG) --only $(GATED_CI_GROUPS) --out build/signoff-ci-gated
+
+ci-gated-place: $(GATED_DESIGN_JSON) $(GATED_COPY)
+	$(GATED_MAKE) ci-place
+
+ci-gated-equiv: $(GATED_DESIGN_JSON) $(GATED_COPY) ci-gated-place
+	$(GATED_MAKE) ci-equiv
+	$(MAKE) --no-print-directory gated-equiv
+
+# Hand-off views of 1.4
+# A fifth pass of the hand-off rules, whose abstract is compared with 1.3's,
+# since 1.4 keeps 1.3's pins and outline.
+GATED_HANDOFF_DIR ?= $(GATED_BUILD)/handoff
+gated-handoff: $(GATED_DESIGN_JSON) mute-handoff
+	$(GATED_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(GATED_HANDOFF_DIR) \
+	  HANDOFF_ODB=$(abspath $(GATED_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(GATED_PNR_DIR)/final.gds) \
+	  HANDOFF_REFERENCE_LEF=$(MUTE_HANDOFF_DIR)/rueda_dtx.lef
+
+ifndef ECO_HANDOFF_PASS
+handoff: gated-handoff
+endif
+
+.PHONY: gated-checks gated-image signoff-gated release-gated ci-gated ci-gated-place ci-gated-equiv gated-handoff
