@@ -135,8 +135,9 @@ gated-unclocked-fault: $(GATED_PNR_DIR)/7_cts.odb tests/cases/unclock_register.t
 # The grade's recipes at its clocks, the pin table against 1.3's layout, the
 # layout check with the crossings of INVERT and OVERLOAD_MUTE, the spare
 # checks, the gate activity of the final netlist with its two faults, the
-# equivalence with the reference and its fault, and the flow's count of
-# unclocked endpoints and its fault.
+# equivalence with the reference and its fault, the flow's count of
+# unclocked endpoints and its fault, and the gates' enable paths, which must
+# all start in the gate's own clock, and their fault.
 GATED_CROSSING_LAUNCH ?= (^|[./])(u_node[./](invert|overload_mute)|u_bb_ctrl[./](load_invert|load_mute))([^A-Za-z0-9_]|$$)
 GATED_CHECK_LAYOUT = $(CHECK_LAYOUT:--def=--crossing-launch '$(GATED_CROSSING_LAUNCH)' --def)
 
@@ -158,6 +159,8 @@ gated-checks: $(GATED_DESIGN_JSON) $(GATED_PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory gated-equiv || status=1; \
 	$(MAKE) --no-print-directory gated-equiv-fault || status=1; \
 	$(MAKE) --no-print-directory gated-unclocked-fault || status=1; \
+	$(MAKE) --no-print-directory gated-gate-paths || status=1; \
+	$(MAKE) --no-print-directory gated-gate-paths-fault || status=1; \
 	exit $$status
 
 # Picture of the gated layout, with the clock gates marked
@@ -206,3 +209,31 @@ handoff: gated-handoff
 endif
 
 .PHONY: gated-checks gated-image signoff-gated release-gated ci-gated ci-gated-place ci-gated-equiv gated-handoff
+
+# Worst enable paths of the gates, setup at SS and hold at FF, in the flow's
+# constraints (test pins free) and in capture, for the run record
+gated-gate-paths: $(GATED_PNR_DIR)/final.odb scripts/gate_paths.tcl
+	mkdir -p $(GATED_CHECKS_DIR)
+	status=0; \
+	for mode in flow capture; do for corner in SS FF; do \
+	  GATE_DEF=$(GATED_PNR_DIR)/final.def GATE_SPEF=$(GATED_PNR_DIR)/final.spef GATE_SDC_DIR=$(G12_CONSTRAINTS) \
+	    GATE_CORNER=$$corner GATE_MODE=$$mode openroad -no_splash -exit -no_init scripts/gate_paths.tcl \
+	    > $(GATED_CHECKS_DIR)/gate_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^GATES' $(GATED_CHECKS_DIR)/gate_paths_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
+.PHONY: gated-gate-paths
+
+# A copy whose settings gate takes its enable from the ring side must be
+# reported as a crossing
+gated-gate-paths-fault: $(GATED_PNR_DIR)/final.odb scripts/gate_paths.tcl tests/cases/cross_gate_enable.py
+	mkdir -p $(GATED_CHECKS_DIR)/gate-paths-fault
+	$(PYTHON) tests/cases/cross_gate_enable.py $(GATED_PNR_DIR)/final.def $(GATED_CHECKS_DIR)/gate-paths-fault/crossed.def
+	! GATE_DEF=$(GATED_CHECKS_DIR)/gate-paths-fault/crossed.def GATE_SPEF=$(GATED_PNR_DIR)/final.spef \
+	  GATE_SDC_DIR=$(G12_CONSTRAINTS) GATE_CORNER=SS GATE_MODE=flow openroad -no_splash -exit -no_init \
+	  scripts/gate_paths.tcl > $(GATED_CHECKS_DIR)/gate-paths-fault/crossed.log 2>&1
+	grep -m1 '^GATES crossing: u_chan_a.u_bb_ctrl.u_gate_settings.u_icg/ENA from u_chan_a.u_plan.command_kind' \
+	  $(GATED_CHECKS_DIR)/gate-paths-fault/crossed.log
+
+.PHONY: gated-gate-paths-fault

@@ -368,7 +368,7 @@ module gating_tb;
         rule.code = st == S_SWITCH || st == S_TABLES ? R_COUNT : R_ZERO;
         rule.count = st == S_SWITCH ? 1 : 2;
       end
-      "u_bb_ctrl.u_gate_command":
+      "u_bb_ctrl.u_gate_command", "u_bb_ctrl.u_gate_settings":
         rule.count = st == S_SWITCH ? 1 : st == S_TABLES ? 4 : 0;
       "u_bb_ctrl.u_gate_plan", "u_bb_ctrl.u_gate_square":
         rule.count = st == S_SWITCH ? 1 : 0;
