@@ -19,8 +19,12 @@ set crossing_launch [string map {{u_bb_ctrl[./](} {u_bb_ctrl[./](load_invert|loa
                                  {u_node[./](} {u_node[./](invert|overload_mute|}} $crossing_launch]
 
 # Clock tree
-# Experiments may pass more options to the tree builder through PNR_CTS_EXTRA.
-set cts_extra_args [setting_from_env PNR_CTS_EXTRA $cts_extra_args]
+# Sinks are clustered 40 to a leaf. Left to its own choice, the tree builder
+# gave clk_dsm 192 leaf buffers on one netlist and 284 on the next, which
+# differed in one gate's enable: 1 mW more clock power, and both fast trees
+# 10 to 15 ps later. Experiments may pass other options through
+# PNR_CTS_EXTRA.
+set cts_extra_args [setting_from_env PNR_CTS_EXTRA {-sink_clustering_size 40}]
 set cts_buffers [setting_from_env PNR_CTS_BUFFERS $cts_buffers]
 
 # Setup repair
