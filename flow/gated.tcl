@@ -78,7 +78,7 @@ proc gate_clock_input {macro_pin} {
 # clk_bb's mean at SS lay 0.5 ps above its band and clk_dsm's 4.6 ps below
 # its band. clk_bb's root buffer drives one buffer and nothing else, so it is
 # taken out, and clk_dsm gets a root buffer more.
-set tree_root_trim {u_occ_bb}
+set tree_root_trim [setting_from_env PNR_ROOT_TRIM {u_occ_bb}]
 set tree_root_delay {u_occ_dsm BUFx16f_ASAP7_75t_L}
 
 proc tree_root_net {controller} {
@@ -101,7 +101,12 @@ proc trim_tree_root {controller} {
         error "the tree behind $controller does not start with a lone buffer"
     }
     set below [[$buffer findITerm Y] getNet]
-    foreach iterm [tree_root_loads $below] {
+    set moved [tree_root_loads $below]
+    if {[llength $moved] != 1} {
+        puts "Clock tree: [$buffer getName] behind $controller drives [llength $moved] cells and stays"
+        return
+    }
+    foreach iterm $moved {
         $iterm connect $net
     }
     puts "Clock tree: [$buffer getName] taken out behind $controller"
