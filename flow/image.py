@@ -435,7 +435,7 @@ def main():
             sys.exit(f"image: no clock gate named *{arguments.gates}* in the layout")
         for name in gates:
             gate_layer.insert(square(boxes[name].center(), GATE_MARKER_SIZE))
-        caption += "; magenta: clock gates"
+        caption = "magenta rings: clock gates; large squares: spare clusters; small squares and lines: trees"
         print(f"image: {len(gates)} clock gates marked")
 
     # Boundary, dashed from the core's south edge into the header
