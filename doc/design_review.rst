@@ -16,7 +16,10 @@ timing run. The plan of the 1.2 GHz grade (release 1.2) was read in the same
 way before its layout began, and that reading added G1 to G5. The plan of
 the overload mute (release 1.3, a metal-only ECO on the grade's spares) was
 read against the requirements, the specification and the grade's files
-before its patches were written, and that reading added M1 to M5. Where a test
+before its patches were written, and that reading added M1 to M5. The plan
+of the clock gating (release 1.4, a new layout of the grade) was read in the
+same way before its RTL patch was written, and that reading added K1 to K4.
+Where a test
 is named it is a run of the top-level testbench (``+test=NAME``) or an
 analysis of the reference model (``model/NAME.py``); the results are in the
 run records and in the model document.
@@ -392,3 +395,53 @@ run records and in the model document.
        STATUS_CLEAR.
      - Bench run ``mute`` (STATUS_CLEAR one ring cycle after the muting
        clear), and the faults that release the mute or hide it from STATUS.
+   * - K1
+     - The datapath gates opened only while the channel runs. When ENABLE
+       is cleared, run falls and the next edges clear the alignment history
+       and its valids, the playback phase and the mixer's valid pipe. A
+       closed gate holds them, and the next start sends stale words into the
+       FIFO. A reset of clk_dsm or clk_ring alone does the same through the
+       reset hub's hold, which stops clk_bb without a clk_bb reset, and a
+       gated mute flag would never clear.
+     - high
+     - Every enable is high in every cycle in which a register behind it
+       would change in 1.3: each includes the domain's reset and the hub's
+       hold, and the datapath gates stay open for 15 cycles after the last
+       cycle that runs, holds a command or is in reset or hold.
+     - ``make gated-equiv`` proves the register gates as enables against
+       1.3 with 1.4's playback load; ``make check-gating`` counts every
+       gate's edges per state; the locked bench on the gated RTL and
+       netlists; the fault of an alignment gate shut at stop (``playback``
+       run).
+   * - K2
+     - The sine table's gate opened when the channel runs or the table is
+       written, but ring reads enable the macro too, while the channel is
+       disabled. A read-back after a write then returns the word that the
+       write edge left on the read port.
+     - medium
+     - Every SRAM gate opens on the macro's own registered chip enable,
+       reads included.
+     - ``make check-gating`` compares each macro gate's edges with its
+       enable pin edge by edge; the fault of a sine gate without reads
+       (``resets`` run).
+   * - K3
+     - The plan added a bench run that counts gated clock edges. The bench
+       has twelve runs, the most that sign-off takes, and must not reach
+       inside the block.
+     - medium
+     - No bench run for the gates. A netlist simulation of the project's own
+       counts each gated clock's edges per state and fails on a copy with
+       one gate held open and on one with a gate shut in reset.
+     - ``make check-gating`` and ``make gating-faults``.
+   * - K4
+     - The power goal was set on the whole workload run, three quarters of
+       which is ring loading with both channels off, so a patch that saved
+       nothing while streaming would pass. Every start loaded playback, so
+       two banks were read in every cycle of a DFE stream.
+     - medium
+     - Power is judged over the streaming window, the same for 1.3 and 1.4,
+       with a goal of 85% of 1.3's figure. Playback is armed only at a start
+       that selects it.
+     - Sign-off ``power`` with the window on both layouts
+       (``make power-window``, ``power-signoff-window``); the goal row of the
+       configuration.

@@ -158,6 +158,47 @@ as 1.2.
    * - Port budgets, modes, clock controllers, constraints
      - unchanged; the new registers need no constraint of their own
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 1.2 GHz grade with 1.3's function and
+clock gates on the SRAMs, on register groups whose loads hold for many cycles
+and on each channel's datapath (specification, section "Release 1.4"). It
+drops into 1.3's place: the sign-off configuration ``rueda_dtx_g12-gated``
+holds its ports, pins, pin order and outline to 1.3's DEF, and ``make
+gated-handoff`` compares its abstract with 1.3's. The figures here come from
+the build of the commit that the README's release 1.4 section names (run
+record "Release 1.4, clock gating"), and the views from ``make
+gated-handoff``, in ``build/gated/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against 1.3
+   * - Power at TT over the streaming window of the workload run (estimate)
+     - 98.50 mW (1.3: 115.57 mW over the same window); over the whole run
+       71.27 mW (1.3: 96.73)
+   * - Timing views, netlist, SPEF, GDS
+     - new; the mask set is new and 1.3's views must not be used with 1.4
+   * - Mean clock arrival at the registers
+     - within the 15 ps band as for 1.3: clk_dsm 244.2 / 147.9 ps and clk_bb
+       225.3 / 131.6 ps at SS and FF (1.1: 251.7 / 151.0 and 225.0 / 135.2)
+   * - Scan chains
+     - 16 chains in the same domains, rebuilt by location, so 1.3's scan
+       patterns do not apply. Every gate is open in shift, and the functional
+       enables act in capture
+   * - Spare cells
+     - the spare plan of 1.2, placed anew
+   * - Pins, pin order, outline, supply pins, M7 reservation, abstract
+     - unchanged (sign-off ``frozen``, abstract comparison of
+       ``make gated-handoff``)
+   * - Clocks, port budgets, modes, clock controllers, constraints
+     - unchanged; the gates add no exception and no constraint
+   * - Register map, software
+     - unchanged. Playback is armed only at a start that selects it, which
+       no port shows
+
 Views
 -----
 

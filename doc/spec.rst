@@ -832,6 +832,158 @@ In the layout the new registers are spare flops, and each keeps the name of
 its spare cell; the spare map of the run record gives the register that each
 spare plays.
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the 1.2 GHz grade with release 1.3's function
+and clock gates on what is idle. It drops into 1.3's place in the chip: the
+outline, pins, pin order, supply pins, clocks, published mean arrivals and
+spare plan are 1.3's, and the interface gains no register. The RTL is 1.3's
+copy with two patches in ``gated/``, applied after 1.1's and 1.3's to a copy
+under ``build/gated/src``. ``playback_load.patch`` arms playback only at a
+start that selects it, and ``rtl.patch`` adds the gates. The layout runs the
+grade's flow from synthesis, with the gate steps of ``flow/gated.tcl``.
+
+Clock gating
+------------
+
+Every gate is a ``clock_gate`` wrapper around one ICG cell, a latch ahead of
+an AND, with its test enable on ``scan_en``, so every gate is open in shift.
+In capture the functional enables act as in func. An enable is always formed
+from registers of the gate's own domain, so none is a crossing, and it is
+high in every cycle in which a register behind the gate would change in
+release 1.3. Each register gate's enable therefore includes the domain's
+synchronized reset and the reset hub's hold, and a datapath gate stays open
+for 15 cycles after the last cycle in which its channel runs, holds a
+command or is in reset or hold. The deepest clear after run falls is the
+alignment filter's output, which settles 8 clk_bb cycles later, so 15 cycles
+leave 7 to spare. An SRAM gate opens on the macro's own registered chip
+enable, reads included, so the macro sees exactly the enabled edges it saw
+before; in the other cycles it had no enable and its read data was not used.
+
+The table gives each gate of one channel (``u_chan_a`` and ``u_chan_b``
+alike), the registers behind it and when it is open. Busy means that
+``bb_ctrl`` is not idle, that is, a command is in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Behind it
+     - Open when
+   * - ``u_playback.u_gate_ram0`` to ``ram3``
+     - clk_bb
+     - playback SRAM 0 to 3
+     - that bank's chip enable
+   * - ``u_nco.u_gate_ram``
+     - clk_bb
+     - sine table
+     - its chip enable: the channel runs, or a sine table write or read
+   * - ``u_fifo.u_gate_write``
+     - clk_bb
+     - FIFO write port
+     - the FIFO is written
+   * - ``u_fifo.u_gate_read``
+     - clk_dsm
+     - FIFO read port
+     - the FIFO is read, every second cycle while streaming
+   * - ``u_plan.u_gate_ram``
+     - clk_ring
+     - band-plan SRAM
+     - a plan is read at a start or switch, or the table is written or read
+   * - ``u_bb_ctrl.u_gate_command``
+     - clk_bb
+     - 77 flops: command kind, table select, word and address
+     - a command is taken, reset or hold
+   * - ``u_bb_ctrl.u_gate_settings``
+     - clk_bb
+     - 22 flops: source, loop, playback window
+     - a command is taken, reset or hold (the kind of command is the ring
+       side's, so it stays out of the enable)
+   * - ``u_bb_ctrl.u_gate_plan``
+     - clk_bb
+     - 45 flops: FCW, PHASE, GAIN and the plan tag
+     - a plan is applied, reset or hold
+   * - ``u_bb_ctrl.u_gate_square``
+     - clk_bb
+     - 16 flops: the notch square
+     - the square step of a start or switch, reset or hold
+   * - ``u_playback.u_gate_window``
+     - clk_bb
+     - 31 flops: window and word address
+     - playback load or playback running, reset or hold
+   * - ``u_playback.u_gate_wdata``
+     - clk_bb
+     - 64 flops: playback write staging
+     - a playback table write, reset or hold
+   * - ``u_nco.u_gate_wdata``
+     - clk_bb
+     - 32 flops: sine write staging
+     - a sine table write, reset or hold
+   * - ``u_dsm_ctrl.u_gate_coefficients``
+     - clk_dsm
+     - 89 flops: both coefficient sets, the set of stage 2, INVERT and
+       OVERLOAD_MUTE in force
+     - a load is accepted, a switch reaches stage 1 or stage 2, reset or hold
+   * - ``u_node.u_gate_readback``
+     - clk_ring
+     - 64 flops: READBACK
+     - a read-back word is loaded, reset or hold
+   * - ``u_playback.u_gate_datapath``
+     - clk_bb
+     - 88 flops: playback sequence, SRAM controls and samples
+     - playback runs, busy, reset or hold, and 15 cycles after
+   * - ``u_dfe.u_gate_datapath``
+     - clk_bb
+     - 33 flops: DFE samples
+     - the channel runs, busy, reset or hold, and 15 cycles after
+   * - ``u_nco.u_gate_datapath``
+     - clk_bb
+     - 74 flops: accumulator, table controls, quadrant and outputs
+     - as ``u_dfe``
+   * - ``u_mixer.u_gate_delay``, ``u_gate_datapath``
+     - clk_bb
+     - 135 and 96 flops: the delay line, the products and outputs
+     - as ``u_dfe``
+   * - ``u_align.u_gate_history_early``, ``_late``, ``u_gate_delay``,
+       ``u_gate_sums``, ``u_gate_datapath``
+     - clk_bb
+     - 132, 110, 144, 107 and 48 flops: the I history in two halves, the Q
+       delay, the sums and the output
+     - as ``u_dfe``
+   * - ``u_dsm_ctrl.u_gate_datapath``
+     - clk_dsm
+     - 8 flops: plan tag, switch step, mute flag, underflow history
+     - the clk_dsm side runs, reset or hold, and 15 cycles after
+
+The mixer and the alignment filter have several gates on one enable, so that
+each gate drives a clock tree of one level. Not gated are the modulator loops
+and the interpolator, which change in every cycle while the channel runs, the
+FIFO pointers and flags, every synchronizer and every register that launches
+a crossing (the ring node's settings and staging, the band-plan unit's
+command and plan word, ``bb_ctrl``'s coefficients, read-back and copies of
+INVERT and OVERLOAD_MUTE), the reset synchronizers and hub, the clock
+controllers, the DFE port registers and the pulse outputs. Over both
+channels 2,830 flops sit behind 56 gates.
+
+While both channels stream from the DFE, every playback SRAM, the band-plan
+SRAMs and every register gate are closed, the FIFO read port runs at half
+rate and the datapath gates are open. With a channel disabled and settled,
+its datapath and macro gates are closed too.
+
+Playback load
+-------------
+
+In release 1.3 every start armed playback, so a channel that streamed from
+the DFE read one playback bank in every cycle. Release 1.4 arms playback
+only at a start with SOURCE = 1. Every start still waits the same eight
+cycles before run rises, so the change is not seen at the ports. The
+registers that it changes on purpose are all in ``u_playback``: ``armed``,
+``word_present``, the window and ``word_address``, and the SRAM controls
+``bank_enable``, ``ram_row``, ``ram_bank`` and ``read_bank``, which after a
+DFE start stay as a table command left them.
+
 Implementation plan
 ===================
 

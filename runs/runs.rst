@@ -226,3 +226,12 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 77,833, 57.2% (no cell added)
+   * - :doc:`r14-release-1.4`
+     - 258c27a layout, 68a9025 sign-off (release 1.4, clock gating at the grade's clocks)
+     - sign-off of rueda_dtx_g12-gated, whole (``--record``): SIGNOFF OPEN (29 passed, goals open on the power row); project checks and hand-off pass
+     - +11.7 (worst of all clocks)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 80,195, 58.1%
