@@ -1,6 +1,7 @@
 # Procedures shared by the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $root tools pnr_repair.tcl]
 
 proc read_lefs {} {
     read_lef $::tech_lef
@@ -95,12 +96,12 @@ proc report_mode_slack {title} {
 # cap. Endpoints that still fail then get threshold swaps with SLVT allowed,
 # and the bar is back in place before hold repair.
 proc repair_setup {args} {
-    repair_timing -setup {*}$args
+    repair_timing -setup {*}$::repair_setup_options {*}$args
     if {[worst_slack -max] < 0 && $::gated} {
         swap_failing_paths_to_slvt
     } elseif {[worst_slack -max] < 0} {
         unset_dont_use $::slvt_cells
-        repair_timing -setup -sequence vt_swap {*}$args
+        repair_timing -setup -sequence vt_swap {*}$::repair_setup_options {*}$args
         set_dont_use $::slvt_cells
     }
 }

@@ -133,10 +133,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_setup
-if {$gated && $power_recovery > 0} {
-    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
-    report_design_size "Power recovery"
-}
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold in the sign-off modes

@@ -195,10 +195,15 @@ proc swap_failing_paths_to_slvt {} {
               $swapped $paths [worst_slack -max]]
 }
 
-# Power recovery after the tree
-# Cells on paths with slack to spare are sized down after the setup repair,
-# keeping 20 ps of setup slack for the routes, and hold is repaired after.
-# On the first layout with it the workload's windowed power fell from 98.57
-# to 98.43 mW, with the same slack at sign-off.
-set power_recovery [setting_from_env PNR_POWER_RECOVERY 100]
-set power_recovery_margin 20
+# Setup repair on the failing paths alone
+# After the tree, the repair of 1.2's flow sizes every cell for slack and
+# area, on paths that meet as well: on this netlist it sized 8,603 cells up
+# for 379 failing endpoints (1.2's layout: 4,408), and the streaming window
+# drew 98.50 mW. Cut to the failing paths, the repair changed no cell there,
+# and the SLVT fallback above closed the 73 ps miss with 1,393 cells on 90
+# paths: 97.71 mW, with setup +11.1 and hold +8.2 ps at sign-off.
+#
+# The power recovery after the tree that the first layouts of this release
+# ran (repair_timing -recover_power, 20 ps kept) was taken back by the layout
+# tool in each of them, as it saved no area, and is no longer run.
+set setup_repair_scope [setting_from_env PNR_SETUP_REPAIR_SCOPE failing]

@@ -163,6 +163,12 @@ set gds_allow_empty {^fake}
 set eco_setup_margin [setting_from_env PNR_ECO_SETUP_MARGIN 0]
 set eco_hold_margin [setting_from_env PNR_ECO_HOLD_MARGIN 0]
 
+# Setup repair
+# "all" lets the repair size every cell for slack and area before detailed
+# routing, "failing" only the cells of the failing paths. Releases 1.0 to 1.3
+# use the first.
+set setup_repair_scope all
+
 # Leakage recovery after the ECO, threshold voltage back by slack. Releases
 # 1.0 and 1.1 leave it off.
 set leakage_recovery 0
