@@ -25,12 +25,13 @@ power-window: $(WINDOW_DESIGN) $(WINDOW_PROBE) tools/sim_window.sh
 
 # Sign-off's power check over the window
 # WINDOW_BUILD names the release's build folder, which holds design.json, the
-# copy's macro models and pnr/final.def. A run empties its output folder.
+# copy's macro models and pnr/final.def; design.json is made here, the layout
+# by the release's own target. A run empties its output folder.
 WINDOW_CONFIG ?= signoff/rueda_dtx_g12_window.toml
 WINDOW_BUILD ?= build/mute
 WINDOW_SIGNOFF ?= build/signoff-window-13
 
-power-signoff-window: $(WINDOW_CONFIG)
+power-signoff-window: $(WINDOW_CONFIG) $(WINDOW_BUILD)/design.json
 	mkdir -p $(POWER_DIR)
 	/usr/bin/time -v -o $(POWER_DIR)/$(notdir $(WINDOW_SIGNOFF)).time \
 	  $(SIGNOFF) run $(WINDOW_CONFIG) --only power --out $(WINDOW_SIGNOFF) -D build=$(WINDOW_BUILD) \
