@@ -178,7 +178,8 @@ ci-polarity: $(ECO_SRC)/design.json
 # The second pass goes through the same rules into its own folder, and takes
 # the ECO database and GDS as given.
 ECO_HANDOFF_DIR ?= $(ECO_BUILD)/handoff
-eco-handoff:
+eco-handoff: gds
+	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(ECO_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(ECO_PNR_DIR)/final.gds)
 

@@ -199,7 +199,7 @@ ci-gated-equiv: $(GATED_DESIGN_JSON) $(GATED_COPY) ci-gated-place
 # A fifth pass of the hand-off rules, whose abstract is compared with 1.3's,
 # since 1.4 keeps 1.3's pins and outline.
 GATED_HANDOFF_DIR ?= $(GATED_BUILD)/handoff
-gated-handoff: $(GATED_DESIGN_JSON) mute-handoff
+gated-handoff: $(GATED_DESIGN_JSON) mute-handoff gated-gds
 	$(GATED_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(GATED_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(GATED_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(GATED_PNR_DIR)/final.gds) \
 	  HANDOFF_REFERENCE_LEF=$(MUTE_HANDOFF_DIR)/rueda_dtx.lef
