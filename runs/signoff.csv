@@ -42,19 +42,19 @@ rueda_dtx_g12,synth_cells,71293
 rueda_dtx_g12,timed_endpoints,68077
 rueda_dtx_g12,wire_length_um,372598
 rueda_dtx_g12-gated,bench_samples_per_kcycle,1000
-rueda_dtx_g12-gated,cell_area_um2,12004.9
+rueda_dtx_g12-gated,cell_area_um2,11817.9
 rueda_dtx_g12-gated,core_area_um2,33260.1
 rueda_dtx_g12-gated,die_area_um2,35540.7
 rueda_dtx_g12-gated,excepted_endpoints,2646
 rueda_dtx_g12-gated,exceptions,32
-rueda_dtx_g12-gated,hold_slack_ns,0.008676
+rueda_dtx_g12-gated,hold_slack_ns,0.008197
 rueda_dtx_g12-gated,max_delays_ns,12.4999
 rueda_dtx_g12-gated,period_ns,0.8333
-rueda_dtx_g12-gated,power_mw,98.5016
-rueda_dtx_g12-gated,setup_slack_ns,0.011677
+rueda_dtx_g12-gated,power_mw,97.7126
+rueda_dtx_g12-gated,setup_slack_ns,0.011088
 rueda_dtx_g12-gated,synth_cells,72382
 rueda_dtx_g12-gated,timed_endpoints,68437
-rueda_dtx_g12-gated,wire_length_um,384188
+rueda_dtx_g12-gated,wire_length_um,388070
 rueda_dtx_g12-mute,bench_samples_per_kcycle,1000
 rueda_dtx_g12-mute,cell_area_um2,11687.9
 rueda_dtx_g12-mute,core_area_um2,33260.1
