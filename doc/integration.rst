@@ -177,13 +177,13 @@ gated-handoff``, in ``build/gated/handoff``.
    * - Item
      - Release 1.4 against 1.3
    * - Power at TT over the streaming window of the workload run (estimate)
-     - 98.50 mW (1.3: 115.57 mW over the same window); over the whole run
-       71.27 mW (1.3: 96.73)
+     - 97.71 mW (1.3: 115.57 mW over the same window), 84.55% of 1.3's;
+       over the whole run 70.77 mW (1.3: 96.73)
    * - Timing views, netlist, SPEF, GDS
      - new; the mask set is new and 1.3's views must not be used with 1.4
    * - Mean clock arrival at the registers
-     - within the 15 ps band as for 1.3: clk_dsm 244.2 / 147.9 ps and clk_bb
-       225.3 / 131.6 ps at SS and FF (1.1: 251.7 / 151.0 and 225.0 / 135.2)
+     - within the 15 ps band as for 1.3: clk_dsm 243.5 / 147.3 ps and clk_bb
+       225.0 / 131.3 ps at SS and FF (1.1: 251.7 / 151.0 and 225.0 / 135.2)
    * - Scan chains
      - 16 chains in the same domains, rebuilt by location, so 1.3's scan
        patterns do not apply. Every gate is open in shift, and the functional

@@ -972,6 +972,59 @@ SRAMs and every register gate are closed, the FIFO read port runs at half
 rate and the datapath gates are open. With a channel disabled and settled,
 its datapath and macro gates are closed too.
 
+Saving by gate group
+--------------------
+
+The saving that each group was expected to give comes from release 1.3's
+per-instance power over the streaming window of the workload run (both
+channels streaming from the DFE, 87,871.8 to 121,684.9 ns, 115.566 mW at TT
+with the fixed 42 mW of the SRAMs): the share of each group's instances that
+a closed gate removes, less the gates' own power (``make power-groups``).
+The measured saving is the same groups in release 1.4's layout over the same
+window (``power/measured.py``); the run record "Release 1.4, clock gating"
+names the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Expected saving (mW)
+     - Measured saving (mW)
+   * - playback SRAMs, closed while streaming from the DFE
+     - 12.900
+     - 12.917
+   * - sine tables, open while the channel runs
+     - 0.0
+     - -0.009
+   * - FIFO register files, read port at half rate
+     - 3.227
+     - 3.343
+   * - band-plan SRAMs, closed between starts and switches
+     - 0.537
+     - 0.538
+   * - the nine register groups of both channels
+     - 0.652
+     - 0.690
+   * - playback's datapath, closed while streaming from the DFE
+     - 0.0
+     - 0.128
+   * - the other datapaths, open while the channel runs
+     - 0.0
+     - 0.007
+   * - the gates themselves
+     - included above
+     - -0.199
+   * - the rest of the layout (modulator loops, interpolator, trees)
+     - not expected
+     - 0.436
+   * - total, window power of release 1.4
+     - 17.280, 98.285 mW (85.05%)
+     - 17.853, 97.713 mW (84.55%)
+
+The goal of release 1.4 is 85% of release 1.3's windowed figure, 98.231 mW.
+The expected datapath figures took every datapath gate open while
+streaming; playback's is closed there, since no start arms it.
+
 Playback load
 -------------
 

@@ -6,8 +6,10 @@ and clock gates on the SRAMs, on register groups whose loads hold for many
 cycles and on each channel's datapath. It drops into 1.3's place: outline,
 pins, pin order, supply pins, clocks, published mean arrivals and spare plan
 are 1.3's. This record follows it from the power of 1.3 over the streaming
-window to sign-off. The layout and the figures below come from the build of
-commit 258c27a on this machine.
+window to sign-off. The final layout is that of commit b680669, whose build
+inputs are those of 05a5419; the figures below come from its build in a
+clean clone of 05a5419 and in the working build of 7771325, which are byte
+for byte the same layout. Figures of earlier attempts name their commit.
 
 Power of release 1.3 over the streaming window
 ----------------------------------------------
@@ -86,7 +88,7 @@ playback, each domain's reset alone in mid-stream and the cycles after it,
 a capture session and shift, and counts each gate's edges against the
 specification's table; a macro gate's edges are also compared with its
 enable pin edge by edge. It passes on the RTL and on the final netlist
-(RTL 3 s, final netlist of 176,205 cells 59 s, 56 gates in 13 states, 222,000 macro edges checked). Its two broken copies fail as they must: a playback SRAM gate
+(RTL 3 s; final netlist of the final layout, 183,057 instances with taps and fill, 45 s; 56 gates in 13 states, 222,000 macro edges checked). Its two broken copies fail as they must: a playback SRAM gate
 held open (13,585 of 13,593 edges against its enable) and the plan gate
 shut in reset (0 of 180 edges in the clk_bb reset).
 
@@ -141,6 +143,14 @@ The trees now cluster 40 sinks to a leaf (clk_dsm 202 leaf buffers, clk_bb
 151), which also took clk_bb's latency at the tree about 15 ps down. With
 that, clk_bb's root buffer drives nine cells and stays.
 
+.. image:: ../doc/layout_g12_gated.png
+   :width: 600
+
+The final layout, drawn by ``make gated-image`` in the working build, whose
+layout is the clean clone's byte for byte: the 56 clock gates as magenta
+rings, beside the macros' clock pins and among their registers, over the
+trees and the 77 spare clusters.
+
 .. list-table:: Trees of the final layout (``make check-targets``)
    :header-rows: 1
 
@@ -148,14 +158,21 @@ that, clk_bb's root buffer drives nine cells and stays.
      - clk_dsm
      - clk_bb
    * - mean arrival at the registers, SS / FF (band 15 ps about 1.1's)
-     - 244.2 / 147.9 ps (1.1: 251.7 / 151.0)
-     - 225.3 / 131.6 ps (1.1: 225.0 / 135.2)
+     - 243.5 / 147.3 ps (1.1: 251.7 / 151.0)
+     - 225.0 / 131.3 ps (1.1: 225.0 / 135.2)
    * - skew over the registers, gated ones included, SS / FF (80 ps)
-     - 17.2 / 11.2 ps
-     - 43.7 / 29.4 ps
+     - 16.2 / 11.8 ps
+     - 43.6 / 29.4 ps
    * - insertion from the pin, SS / FF (420 ps)
-     - 276.6 / 166.6 ps
-     - 285.5 / 165.5 ps
+     - 276.7 / 166.0 ps
+     - 285.0 / 165.0 ps
+
+The skew and insertion are the same in capture within 0.2 ps. clk_dsm's
+mean arrival at SS is 8.2 ps below the middle of its band and clk_bb's is
+at the middle. A macro's gate stands in the place of 1.2's macro buffer, and
+a register gate adds one cell between its registers and the tree; the
+number of levels behind each gate was counted on the first layouts (above)
+and not counted again on this one.
 
 The flow prints its unclocked and untimed endpoints for each mode and its
 scenes, at the tree and at the end; every count is 0, and a copy with one
@@ -167,14 +184,19 @@ so in shift it times the project's gates with the test enable at 0 and the
 functional enable free.
 
 The SLVT fallback of the setup repair swaps the cells of failing paths
-alone, path by path, instead of allowing SLVT everywhere; this layout never
-needed it. SLVT is 1.36% (targets check) of the cells.
+alone, path by path, instead of allowing SLVT everywhere. In the final
+layout, where the setup repair after the tree is held to the failing paths
+(below, Power), the fallback swapped 1,393 cells on 90 paths at the tree.
+SLVT is 3.26% of the 79,689 cells (2,595; targets check), against 28%
+allowed.
 
 Power
 -----
 
-Three attempts, each on a full layout, measured by sign-off's power check
-over the window:
+Every attempt below is a full layout of the gated netlist, measured by
+sign-off's power check over the window. The first three ran the flow from
+synthesis; the last four ran it from the placed database of 258c27a's
+layout, with the tree, routing and repairs built again.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +213,47 @@ over the window:
      - 98.569
      - 85.29%
    * - power recovery after the tree (``repair_timing -recover_power``,
-       20 ps of setup slack kept), hold repaired after
+       20 ps of setup slack kept), on a netlist before the last two RTL
+       fixes
      - 98.428
      - 85.17%
-   * - final layout (commit 258c27a)
+   * - layout of 258c27a, with the same power recovery
      - 98.502
      - 85.23%
+   * - power recovery allowed to spend more of the setup slack
+     - 98.387
+     - 85.14%
+   * - the setup repair after the tree held to the failing paths
+     - 97.716
+     - 84.55%
+   * - both of the two rows above
+     - 97.723
+     - 84.56%
+   * - the setup repair held to the failing paths, no power recovery
+       (``flow/gated.tcl`` since b680669)
+     - 97.713
+     - 84.55%
 
-The goal is missed by 0.27 mW and stands in ``signoff/pending``. By group,
-expected against measured (``make power-groups`` and
-``power/measured.py``, same window):
+The third row was read wrongly at the time. The layout tool took the power
+recovery back in that layout and in every later one, as it saved no area,
+so the 0.14 mW that the row gained over the second came from the netlist,
+not from the recovery. Whether the recovery stood in the fifth row's layout
+was not read. The
+cause of the miss was found in the repair log of 258c27a's layout: after the
+tree, the setup repair of 1.2's flow sizes cells for slack and area on
+every path, met ones too, and it sized 8,603 cells up for 379 failing
+endpoints (1.2's layout: 4,408). Held to the failing paths, the repair
+changed no cell at the tree; the SLVT fallback closed the 73 ps miss there
+by swapping 1,393 cells on 90 paths to SLVT, and the repair after global
+route resized 265 cells. The window then draws 0.79 mW less, and the whole
+cut is outside the gate groups (table below, "everything else"). The power
+recovery is no longer run.
+
+The final layout of this record, built in the clean clone at 05a5419 and in
+the working build, reads 97.713 mW, 84.55% of 1.3's 115.566 mW: the goal of
+98.231 mW is met with 0.52 mW to spare. By group, expected against measured
+(``make power-groups``, and ``power/measured.py`` on the two windowed runs,
+``build/signoff-window-13`` and ``build/signoff-window-14``):
 
 .. list-table:: Streaming window, both channels
    :header-rows: 1
@@ -218,7 +271,7 @@ expected against measured (``make power-groups`` and
    * - sine tables
      - 0.0
      - 3.544
-     - 3.553
+     - 3.554
      - -0.009
    * - FIFO register files
      - 3.227
@@ -243,54 +296,43 @@ expected against measured (``make power-groups`` and
    * - other datapaths (DFE, NCO, mixer, alignment, dsm_ctrl)
      - 0.0
      - 2.182
-     - 2.201
-     - -0.018
+     - 2.175
+     - 0.007
    * - the gates themselves
      -
      - 0.000
-     - 0.198
-     - -0.198
+     - 0.199
+     - -0.199
    * - everything else (loops, interpolator, trees, other logic)
      -
      - 42.200
-     - 42.528
-     - -0.328
+     - 41.765
+     - 0.436
    * - power_mw, with the fixed 42 mW
      - 98.285 expected
      - 115.566
-     - 98.502
-     - 17.064
+     - 97.713
+     - 17.853
 
 The expected figures assumed every datapath gate open while streaming;
 playback's is closed there, because no start arms it. The macro figures
-agree within 0.12 mW. Over the whole run the saving is 25.46 mW against
-25.27 expected (71.27 mW, 73.7% of 1.3's).
-
-The gates save what was planned. The rest comes from the gates' own power
-and the new layout's other cells, mostly the modulator loops and the
-interpolator, which the plan leaves ungated. Over the whole run 1.4 draws
-71.27 mW against 1.3's 96.731 mW (``signoff/rueda_dtx_g12_whole.toml``).
+agree within 0.12 mW. Over the whole run (``signoff/rueda_dtx_g12_whole.toml``)
+1.4 draws 70.768 mW against 1.3's 96.731 mW, 73.2% of it.
 
 Sign-off
 --------
 
-The whole run of ``signoff/rueda_dtx_g12_gated.toml`` with ``--record``, at
-commit 68a9025 on the layout of 258c27a, ended SIGNOFF OPEN: 29 checks
-passed, and the goals check is open on the power row of ``signoff/pending``
-(antenna, rebuilt, levels and record not applicable). It took 21 min 43 s,
-with a largest process of 13.1 GB and at most 27.4 GiB in use on the
-machine, sampled with ``free`` every 30 s. A first whole run on the same
-layout failed ``faults``: the alignment fault still shut only the output
-gate of the filter after its gate was split, and no run saw it. The fault
-now shuts all five, and ``--only faults`` and the second whole run catch
-9 of 9.
+The whole run of ``signoff/rueda_dtx_g12_gated.toml`` on the final layout,
+in the clean clone of 05a5419 as part of ``make signoff``, ended SIGNOFF
+PASS: 30 checks passed, the power goal among them (lock, antenna, rebuilt
+and levels not applicable). It took 19 minutes.
 
 .. code-block:: text
 
-   OPEN  goals        3 of 4 items passed, 0 s
-           fail power_mw: 98.502 (at most 98.231) [open: ...]
-   PASS  faults       9 of 9 items passed, 140 s
-   SIGNOFF OPEN rueda_dtx_g12-gated (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+   PASS  power        6 of 6 items passed, 620 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 115 s
+   SIGNOFF PASS rueda_dtx_g12-gated: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
 .. list-table:: Worst slack by mode and corner, sign-off ``slack`` (ps)
    :header-rows: 1
@@ -301,49 +343,88 @@ now shuts all five, and ``--only faults`` and the second whole run catch
      - FF
      - 1.3 at SS / TT / FF
    * - setup, func and capture
-     - +11.7
-     - +240.5
-     - +357.4
+     - +11.1
+     - +237.6
+     - +310.2
      - +13.1 / +238.9 / +358.0
    * - setup, shift
-     - +320.1
-     - +462.8
-     - +546.0
+     - +319.4
+     - +462.3
+     - +545.8
      - +351.7 / +486.8 / +564.3
    * - hold, every mode
-     - +27.3
-     - +15.5
-     - +8.7
+     - +25.2
+     - +15.3
+     - +8.2
      - +28.2 / +16.7 / +9.3
 
+The layout of 258c27a had +11.7 / +8.7 ps; the repair held to the failing
+paths costs 0.6 ps of setup and 0.5 ps of hold at the worst corners.
+
 The worst enable path of a gate (``make gated-gate-paths``, flow
-constraints and capture) has +206.2 ps of setup at SS, into the
-coefficient gate of clk_dsm from ``u_interp.out_tag``, and +68.1 ps of hold
-at FF, into the sine table's gate from its ``ram_enable``; no enable path
-starts in another clock, and a copy with the settings gate's enable moved
-onto a clk_ring register is reported.
+constraints and capture alike) has +181.9 ps of setup at SS, into the
+coefficient gate of channel B's ``dsm_ctrl`` from the reset hub's
+``hold_dsm``, and +74.4 ps of hold at FF, into channel A's playback SRAM 3
+gate from its ``bank_enable[3]``; no enable path starts in another clock,
+and a copy with the settings gate's enable moved onto a clk_ring register
+is reported.
 
-``make gated-checks`` passed every project check on the layout: the pin
-table, the controller pulses at SS and FF, the scan flush of 16 chains of
-666 to 721 flops, the four-state reset, the timing targets, the layout check,
-the spare check and its two broken copies, the gate activity of the final
-netlist and its two broken copies, the proof and its broken copy, the
-flow's unclocked count and its broken copy, and the enable paths and their
-broken copy. ``make gated-handoff`` wrote and read back the views (minimum
-period at SS 823 ps for clk_dsm and 1,657 ps for clk_bb), with the abstract
-equal to 1.3's.
+``make gated-checks`` passed every project check on the layout, in the
+clean clone and in the working build: the pin table, the controller pulses
+at SS and FF, the scan flush of 16 chains of 666 to 721 flops, the
+four-state reset, the timing targets, the layout check, the spare check and
+its two broken copies, the gate activity of the final netlist and its two
+broken copies, the proof and its broken copy, the flow's unclocked count and
+its broken copy, and the enable paths and their broken copy. ``make
+gated-handoff`` in the working build wrote and read back the views of all
+five releases (minimum period at SS for 1.4: 828 ps for clk_dsm and 1,655
+ps for clk_bb), with 1.4's abstract equal to 1.3's. It first stopped from an
+empty build folder on 1.0's and 1.1's layouts, which the hand-off targets
+did not build; since f334bd9 they do.
 
-Not run for 1.4 yet: the clean-clone ``make signoff`` of all five
-releases, which would also show 1.0 to 1.3 rebuilt byte for byte after the
-changes to the flow's shared scripts (every change there is behind
-``PNR_GATED``), and the release bars, which the open power row stops.
+Clean clone and release
+-----------------------
+
+``make signoff`` in a clean clone of 05a5419 with an empty build folder
+ended with exit 0 after 176 minutes: SIGNOFF PASS for ``rueda_dtx`` (28
+checks), ``rueda_dtx-polarity`` (30), ``rueda_dtx_g12`` (30),
+``rueda_dtx_g12-mute`` (30) and ``rueda_dtx_g12-gated`` (30), and every
+project check and broken copy of each release passing. The summed resident
+memory of the run's processes, sampled every 5 s from its twentieth minute
+on, peaked at 29.2 GiB, with a largest process of 12.9 GB; other runs shared
+the machine's cores for parts of it.
+
+1.0 to 1.3 rebuilt byte for byte: a clone of 095622c, the commit at which
+release 1.3 was signed off from a clean clone, built the four layouts on
+the same machine, and the synthesized netlists, final DEF, netlists and
+SPEF, the ECO's patch and the fix's edits and spare map of the clean clone
+are identical to its files; the GDS files are identical once the date
+fields of their library and structure records are zeroed. The working
+build, at 7771325 and f334bd9, gave the same for all five releases.
+
+The whole run with ``--record`` ran in the working build on the same
+layout, since sign-off refuses ``--record`` together with ``--release``:
+SIGNOFF PASS, 30 checks, 21 minutes, largest process 12.6 GB; it wrote the
+rows of ``rueda_dtx_g12-gated`` in ``runs/signoff.csv`` (commit 8a11f14).
+``make release-gated`` then ran in the clean clone, brought to 8a11f14,
+whose commits after 05a5419 change make targets and the record only: the
+release bars passed, SIGNOFF PASS with 30 checks, in 20 minutes with a
+largest process of 13.6 GB.
+
+``.ci/run`` in a fresh clone of f334bd9 with an empty HOME passed in 13.6
+minutes, with release 1.4's lock, design and bench checks, its flow through
+scan stitching with the early checks, and both equivalences; the record run
+shared the machine with it.
 
 Open and thin
 -------------
 
-- The power goal (above), a pending row.
-- clk_dsm's mean arrival at SS is 7.5 ps below the middle of its band,
-  clk_bb's at the middle (0.3 ps above).
+- Nothing is open at this release.
+- clk_dsm's mean arrival at SS is 8.2 ps below the middle of its band,
+  clk_bb's at the middle.
+- The setup repair held to the failing paths changed no cell after the
+  tree, so the 73 ps miss there was closed by the SLVT fallback alone
+  (1,393 cells on 90 paths); the repair after global route resized 265.
 - The datapath gates and the macro gates are not covered by the proof;
   the gate activity check and the bench stand in.
 - The controller check probes registers outside the gates, because its
@@ -354,3 +435,7 @@ Open and thin
   windows and are covered by the edge-by-edge check of the macro gates only.
 - Capture mode on a muted channel is still not tested, as in 1.3.
 - No chip-level timing was run with the views of 1.4.
+- The power check's own activity cannot start from a port stimulus of the
+  window alone: a trial that gave it such a slice started the registers
+  from random states and read 16.5 mW with 78.6% of the capacitance quiet,
+  so the window is set by time in the workload run instead.

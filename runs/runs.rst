@@ -227,11 +227,12 @@ count. Each row links the record that explains it.
      - 0
      - 77,833, 57.2% (no cell added)
    * - :doc:`r14-release-1.4`
-     - 258c27a layout, 68a9025 sign-off (release 1.4, clock gating at the grade's clocks)
-     - sign-off of rueda_dtx_g12-gated, whole (``--record``): SIGNOFF OPEN (29 passed, goals open on the power row); project checks and hand-off pass
-     - +11.7 (worst of all clocks)
+     - b680669 layout (release 1.4, clock gating at the grade's clocks); clean clone of 05a5419
+     - sign-off of rueda_dtx_g12-gated, whole and release bars (``--record``): SIGNOFF PASS;
+       ``make signoff`` of all five releases in the clean clone, 1.0 to 1.3 byte for byte: SIGNOFF PASS
+     - +11.1 (worst of all clocks)
      - 0
-     - +8.7
+     - +8.2
      - 0
      - 0
-     - 80,195, 58.1%
+     - 79,689, 57.6%
