@@ -186,9 +186,13 @@ class Netlist:
         for name, (cell, pins) in self.instances.items():
             if PHYSICAL.match(cell):
                 continue
+            # A free spare has its inputs tied and its output open, so it
+            # drives nothing and needs no function.
             if not self.is_sequential(name) and not any(
                     (base_of(cell), p) in functions for p in pins):
-                sys.exit(f"derive_patch: no function for cell {cell} ({name})")
+                if any(p in OUTPUT_PINS for p in pins):
+                    sys.exit(f"derive_patch: no function for cell {cell} ({name})")
+                continue
             for pin, net in pins.items():
                 if self.is_output(cell, pin):
                     if net in self.driver:
@@ -353,6 +357,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--changed", action="append", default=[],
                         help="register name pattern whose next state the RTL change touches")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of the layout's free spare cells, which the new netlist lacks")
     parser.add_argument("--prefix", default="eco_polarity")
     parser.add_argument("--timeout", type=int, default=60, help="seconds for each proof")
     parser.add_argument("-o", "--output", required=True)
@@ -362,7 +368,8 @@ def main():
     old = Netlist(args.layout, functions)
     new = Netlist(args.new, functions)
 
-    old_registers = {n for n in old.instances if old.is_sequential(n)}
+    old_registers = {n for n in old.instances if old.is_sequential(n)
+                     and not any(fnmatch.fnmatchcase(n, p) for p in args.spare)}
     new_registers = {n for n in new.instances if new.is_sequential(n)}
     added = sorted(new_registers - old_registers)
     dropped = sorted(old_registers - new_registers)

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--start", required=True, help="DEF of the frozen layout")
+    parser.add_argument("--release", default="1.1", help="release named in the caption")
     parser.add_argument("def_file")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -88,7 +89,7 @@ def main():
         x = box.left if align == "left" else box.right
         labels.add(register, db.DPoint(x, box.center().y), FLOP_COLOUR, align, size=base.CAPTION_SIZE)
 
-    labels.add("release 1.1: blue squares new flops, red squares new gates, red lines the nets on their pins",
+    labels.add(f"release {arguments.release}: blue squares new flops, red squares new gates, red lines the nets on their pins",
                db.DPoint(die.left, die.bottom - base.FOOTER / 2), align="left", size=base.CAPTION_SIZE,
                paper=False)
     height = picture.save(arguments.output, target, arguments.width)
