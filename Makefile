@@ -32,6 +32,7 @@ include grade/grade.mk
 include mute/mute.mk
 include gated/gated.mk
 include tools/gated.mk
+include fixes/fixes.mk
 include power/power.mk
 include tests/gating/gating.mk
 
@@ -144,7 +145,9 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # overload mute of release 1.3 adds its lock, design, bench and faults, and
 # the clock gating of release 1.4 its lock, design and bench checks, its flow
 # through scan stitching with the same checks, and the equivalence of its
-# synthesized netlist with the reference, gates read as enables.
+# synthesized netlist with the reference, gates read as enables. Release 1.5
+# adds its lock, design, bench and faults checks, and its flow through scan
+# stitching with the same equivalence checks as 1.4.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
@@ -156,15 +159,16 @@ ci-place: $(PNR_DIR)/5_scan_stitch.odb scripts/check_layout.py
 ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
 
-ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute ci-gated ci-gated-place ci-gated-equiv
+ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute ci-gated ci-gated-place ci-gated-equiv \
+  ci-fixes ci-fixes-equiv
 
 # Sign-off
 # signoff-layout runs the layout and timing groups alone, which takes a
 # fraction of the memory of a whole run. signoff builds everything to GDS,
 # then runs the whole sign-off, the project's own checks and the floorplan and
 # scan targets on the final layout, then the same on the polarity ECO, on
-# the 1.2 GHz grade, on its overload mute fix and on its clock-gated layout,
-# and fails if any of them failed.
+# the 1.2 GHz grade, on its overload mute fix, on its clock-gated layout and
+# on release 1.5's, and fails if any of them failed.
 LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
 signoff-layout: $(PNR_DIR)/final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout
@@ -178,6 +182,7 @@ signoff: $(PNR_DIR)/final.gds
 	$(MAKE) signoff-g12 || status=1; \
 	$(MAKE) signoff-mute || status=1; \
 	$(MAKE) signoff-gated || status=1; \
+	$(MAKE) signoff-fixes || status=1; \
 	exit $$status
 
 # Model analyses outside CI

@@ -10,6 +10,9 @@ GATED_CHECKS_DIR ?= $(GATED_BUILD)/checks
 GATED_CONFIG ?= signoff/rueda_dtx_g12_gated.toml
 GATED_PATCHES ?= $(MUTE_PATCHES) gated/playback_load.patch gated/rtl.patch
 GATED_DESIGN_JSON ?= $(GATED_BUILD)/design.json
+GATED_CONSTRAINTS ?= $(G12_CONSTRAINTS)
+GATED_RELEASE_OUT ?= build/signoff-release-gated
+GATED_CI_OUT ?= build/signoff-ci-gated
 
 .PHONY: gated-force gated-src gated-design gated-synth
 
@@ -54,13 +57,13 @@ gated-design: $(GATED_DESIGN_JSON)
 
 # Synthesis and layout
 # The grade's flow from synthesis, on the gated copy, in a folder of its own.
-GATED_SETTINGS = PNR_GRADE=g12 PNR_GATED=1 PNR_DIR=$(GATED_PNR_DIR) PNR_CONSTRAINTS=$(G12_CONSTRAINTS) \
-  PNR_SDC=$(G12_CONSTRAINTS)/flow.sdc SYN_DIR=$(GATED_SYN_DIR) SYNTH_SDC=$(G12_CONSTRAINTS)/func.sdc \
+GATED_SETTINGS = PNR_GRADE=g12 PNR_GATED=1 PNR_DIR=$(GATED_PNR_DIR) PNR_CONSTRAINTS=$(GATED_CONSTRAINTS) \
+  PNR_SDC=$(GATED_CONSTRAINTS)/flow.sdc SYN_DIR=$(GATED_SYN_DIR) SYNTH_SDC=$(G12_CONSTRAINTS)/func.sdc \
   CHECKS_DIR=$(GATED_CHECKS_DIR) CHECKS_PNR_DIR=$(GATED_PNR_DIR) DESIGN_JSON=$(GATED_DESIGN_JSON) \
-  TARGETS_SDC_DIR=$(G12_CONSTRAINTS) SIGNOFF_CONFIG=$(GATED_CONFIG)
+  TARGETS_SDC_DIR=$(GATED_CONSTRAINTS) SIGNOFF_CONFIG=$(GATED_CONFIG)
 GATED_MAKE = $(MAKE) --no-print-directory $(GATED_SETTINGS) RTL_FILES="$$($(ECO_RTL_LIST) $(GATED_DESIGN_JSON))"
-GATED_STAGE_ENV = PNR_GRADE=g12 PNR_GATED=1 PNR_DIR=$(GATED_PNR_DIR) PNR_CONSTRAINTS=$(G12_CONSTRAINTS) \
-  PNR_SDC=$(G12_CONSTRAINTS)/flow.sdc PNR_NETLIST=$(GATED_SYN_DIR)/rueda_dtx.v
+GATED_STAGE_ENV = PNR_GRADE=g12 PNR_GATED=1 PNR_DIR=$(GATED_PNR_DIR) PNR_CONSTRAINTS=$(GATED_CONSTRAINTS) \
+  PNR_SDC=$(GATED_CONSTRAINTS)/flow.sdc PNR_NETLIST=$(GATED_SYN_DIR)/rueda_dtx.v
 
 gated-synth: $(GATED_DESIGN_JSON) $(GATED_COPY)
 	$(GATED_MAKE) synth
@@ -125,6 +128,7 @@ GATED_OPEN_GATES ?= u_gate_ram[0-9]?$$ u_fifo[.]u_gate_(write|read)$$ u_gate_(da
 
 # The flow's count of unclocked endpoints must stop on a register whose clock
 # pin is taken off
+GATED_UNCLOCKED_FAULT ?= gated-unclocked-fault
 gated-unclocked-fault: $(GATED_PNR_DIR)/7_cts.odb tests/cases/unclock_register.tcl
 	$(GATED_STAGE_ENV) $(PNR_CMD) tests/cases/unclock_register.tcl > $(GATED_PNR_DIR)/unclocked_fault.log 2>&1
 	grep -m1 '^Fault: [0-9]* unclocked or untimed pins' $(GATED_PNR_DIR)/unclocked_fault.log
@@ -158,7 +162,7 @@ gated-checks: $(GATED_DESIGN_JSON) $(GATED_PNR_DIR)/final.odb
 	  GATING_WORK=$(GATED_CHECKS_DIR)/gating GATING_FAULT_NETLIST=$(GATED_SYN_DIR)/rueda_dtx.v || status=1; \
 	$(MAKE) --no-print-directory gated-equiv || status=1; \
 	$(MAKE) --no-print-directory gated-equiv-fault || status=1; \
-	$(MAKE) --no-print-directory gated-unclocked-fault || status=1; \
+	$(if $(GATED_UNCLOCKED_FAULT),$(MAKE) --no-print-directory $(GATED_UNCLOCKED_FAULT) || status=1;) \
 	$(MAKE) --no-print-directory gated-gate-paths || status=1; \
 	$(MAKE) --no-print-directory gated-gate-paths-fault || status=1; \
 	exit $$status
@@ -178,7 +182,7 @@ signoff-gated: $(GATED_DESIGN_JSON) $(GATED_COPY)
 	exit $$status
 
 release-gated: $(GATED_DESIGN_JSON)
-	$(SIGNOFF) run $(GATED_CONFIG) --release --out build/signoff-release-gated
+	$(SIGNOFF) run $(GATED_CONFIG) --release --out $(GATED_RELEASE_OUT)
 
 # CI: the lock, design and bench checks of 1.4, its flow through scan
 # stitching with the layout check and sign-off's early checks, the
@@ -186,7 +190,7 @@ release-gated: $(GATED_DESIGN_JSON)
 # synthesized netlist with the reference
 GATED_CI_GROUPS ?= lock,design,bench
 ci-gated: $(GATED_DESIGN_JSON) $(GATED_COPY)
-	$(SIGNOFF) run $(GATED_CONFIG) --only $(GATED_CI_GROUPS) --out build/signoff-ci-gated
+	$(SIGNOFF) run $(GATED_CONFIG) --only $(GATED_CI_GROUPS) --out $(GATED_CI_OUT)
 
 ci-gated-place: $(GATED_DESIGN_JSON) $(GATED_COPY)
 	$(GATED_MAKE) ci-place
@@ -199,10 +203,12 @@ ci-gated-equiv: $(GATED_DESIGN_JSON) $(GATED_COPY) ci-gated-place
 # A fifth pass of the hand-off rules, whose abstract is compared with 1.3's,
 # since 1.4 keeps 1.3's pins and outline.
 GATED_HANDOFF_DIR ?= $(GATED_BUILD)/handoff
-gated-handoff: $(GATED_DESIGN_JSON) mute-handoff gated-gds
+GATED_HANDOFF_AFTER ?= mute-handoff
+GATED_HANDOFF_REFERENCE ?= $(MUTE_HANDOFF_DIR)/rueda_dtx.lef
+gated-handoff: $(GATED_DESIGN_JSON) $(GATED_HANDOFF_AFTER) gated-gds
 	$(GATED_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(GATED_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(GATED_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(GATED_PNR_DIR)/final.gds) \
-	  HANDOFF_REFERENCE_LEF=$(MUTE_HANDOFF_DIR)/rueda_dtx.lef
+	  HANDOFF_REFERENCE_LEF=$(GATED_HANDOFF_REFERENCE)
 
 ifndef ECO_HANDOFF_PASS
 handoff: gated-handoff
@@ -216,7 +222,7 @@ gated-gate-paths: $(GATED_PNR_DIR)/final.odb scripts/gate_paths.tcl
 	mkdir -p $(GATED_CHECKS_DIR)
 	status=0; \
 	for mode in flow capture; do for corner in SS FF; do \
-	  GATE_DEF=$(GATED_PNR_DIR)/final.def GATE_SPEF=$(GATED_PNR_DIR)/final.spef GATE_SDC_DIR=$(G12_CONSTRAINTS) \
+	  GATE_DEF=$(GATED_PNR_DIR)/final.def GATE_SPEF=$(GATED_PNR_DIR)/final.spef GATE_SDC_DIR=$(GATED_CONSTRAINTS) \
 	    GATE_CORNER=$$corner GATE_MODE=$$mode openroad -no_splash -exit -no_init scripts/gate_paths.tcl \
 	    > $(GATED_CHECKS_DIR)/gate_paths_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep '^GATES' $(GATED_CHECKS_DIR)/gate_paths_$${mode}_$$corner.log || status=1; \
@@ -231,7 +237,7 @@ gated-gate-paths-fault: $(GATED_PNR_DIR)/final.odb scripts/gate_paths.tcl tests/
 	mkdir -p $(GATED_CHECKS_DIR)/gate-paths-fault
 	$(PYTHON) tests/cases/cross_gate_enable.py $(GATED_PNR_DIR)/final.def $(GATED_CHECKS_DIR)/gate-paths-fault/crossed.def
 	! GATE_DEF=$(GATED_CHECKS_DIR)/gate-paths-fault/crossed.def GATE_SPEF=$(GATED_PNR_DIR)/final.spef \
-	  GATE_SDC_DIR=$(G12_CONSTRAINTS) GATE_CORNER=SS GATE_MODE=flow openroad -no_splash -exit -no_init \
+	  GATE_SDC_DIR=$(GATED_CONSTRAINTS) GATE_CORNER=SS GATE_MODE=flow openroad -no_splash -exit -no_init \
 	  scripts/gate_paths.tcl > $(GATED_CHECKS_DIR)/gate-paths-fault/crossed.log 2>&1
 	grep -m1 '^GATES crossing: u_chan_a.u_bb_ctrl.u_gate_settings.u_icg/ENA from u_chan_a.u_plan.command_kind' \
 	  $(GATED_CHECKS_DIR)/gate-paths-fault/crossed.log
