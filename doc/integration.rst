@@ -499,8 +499,10 @@ Clocks
      - tester
      - test only
 
-The 2:1 lock keeps the FIFO level steady. A drift of more than 16 words (about
-28 ns of phase) ends in an underflow or overflow, which stops the channel
+The 2:1 lock keeps the FIFO level steady. A drift ends in an overflow once
+clk_dsm has slipped by at least 13 words while running slow (23.1 ns of
+phase at 1.125 GHz, 21.7 ns at 1.2 GHz), or in an underflow after at least
+15 words while running fast (26.7 ns and 25.0 ns). Either stops the channel
 until software disables and enables it again.
 
 The chip's clock trees end at the block's clock pins. Behind each pin the

@@ -115,15 +115,17 @@ bytes; packets are separated by at least one idle cycle.
    * - 1
      - register address of the first data byte
    * - 2 onwards
-     - data bytes, one register each, the address counting up by one per byte
+     - data bytes, one register each, the address counting up by one per byte, modulo 256
 
 A node passes every packet that is not addressed to it unchanged. For a write
 addressed to it, the node writes each data byte to its register as the byte
 passes, and passes the packet on unchanged. For a read, the data bytes of the
 packet are placeholders: the node replaces each with the contents of its
 register as it passes, so the answer leaves on ``ring_out`` in the same packet.
-Bytes beyond the count in the header pass unchanged and have no effect.
-Reading an undefined address returns 0 and writing one has no effect.
+Bytes beyond the count in the header pass unchanged and have no effect. A
+packet that ends before its count acts on the bytes it carried, and the next
+packet is parsed from its own header. Reading an undefined address returns 0
+and writing one has no effect.
 
 After its reset a node discards ``ring_in`` and drives ``ring_out_valid``
 low until it has seen one idle cycle on ``ring_in_valid``, so a packet cut by
@@ -147,7 +149,7 @@ that writing performs an action and reading returns 0.
      - CTRL
      - rw
      - 0
-     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable), [4] OVERLOAD_MUTE (release 1.3: 1 silences the channel at its first overload from the next enable); bits 7 to 5 read 0 and ignore writes
+     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable), [4] OVERLOAD_MUTE (release 1.3: 1 silences the channel at its first overload from the next enable)
    * - 0x01
      - PLAN_INDEX
      - rw
@@ -202,7 +204,7 @@ that writing performs an action and reading returns 0.
      - TABLE_CMD
      - command
      - 
-     - 1 writes STAGING to the table, 2 reads the table into READBACK; both then add one to the table address
+     - 1 writes STAGING to the table, 2 reads the table into READBACK; both then add one to the table address. A dropped, refused or ignored command leaves the table address as it was. Other values, and any command while TABLE_SEL is 3, do nothing and are not counted.
    * - 0x10 to 0x17
      - STAGING
      - rw
@@ -212,7 +214,7 @@ that writing performs an action and reading returns 0.
      - READBACK
      - r
      - 0
-     - 64-bit word of the last accepted table read
+     - 64-bit word of the last accepted table read. A read of the sine table fills [31:0]; [63:32] read 0.
    * - 0x20
      - STATUS
      - r
@@ -251,6 +253,8 @@ within one status round. Software that finds OVERLOAD set on a channel with
 OVERLOAD_MUTE at 1 therefore writes CTRL with ENABLE = 0, waits for BUSY to
 clear, and enables the channel again once the cause is dealt with.
 
+Bits that a row does not name read 0 and ignore writes.
+
 Address bits above the table's size are ignored: the sine table uses
 ``[7:0]`` and the band-plan table ``[6:0]``.
 
@@ -259,6 +263,78 @@ disabled or stopped by an underflow or overflow. UNDERFLOW, OVERFLOW, GAP and
 OVERLOAD are sticky: GAP is set when clk_dsm reads a word whose gap flag is
 set. BUSY is 1 while a table command or a plan switch is in progress, while the
 channel is starting, and while the reset hub is busy.
+
+Latencies
+---------
+
+The figures below follow from the handshakes at the 1.2 GHz grade's clocks
+(clk_dsm 833.3 ps, clk_bb 1,666.6 ps) and hold at 1.125 GHz as well, with
+clk_ring at 10 ns. A STATUS read returns the value at the clk_ring edge
+that takes its placeholder byte. Each synchronizer is counted at two cycles
+of its receiving clock. One whose input changes within the setup window of
+an edge takes one more, which adds one clk_ring cycle for each clk_ring
+synchronizer on the path, given in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - clk_ring cycles
+     - clk_ring synchronizers
+   * - The FIFO's overflow in clk_bb
+     - STATUS.OVERFLOW set
+     - 2 to 3 (the third clk_ring edge after it)
+     - 1
+   * - An underflow, gap or overload in clk_dsm
+     - its STATUS bit set
+     - 2 to 3 with no status round in flight, at most 10 otherwise
+     - 1, or 3
+   * - One status round, from a report to the next one that clk_dsm can send
+     -
+     - 5 to 7
+     - 2
+   * - The clk_ring edge that takes ENABLE = 0
+     - pulse outputs at 0000
+     - under 1: from the fourth or fifth clk_dsm edge after it
+     - 0
+   * - The clk_ring edge that takes an accepted ENABLE = 1
+     - step 0 at the pulse outputs
+     - about 10 (93 to 102 ns)
+     - 0
+   * - TABLE_CMD to the band-plan table
+     - BUSY clear
+     - 1 for a write, 2 for a read
+     - 0
+   * - TABLE_CMD to the playback or sine table
+     - BUSY clear
+     - 7 for a write, 7 or 8 for a read
+     - 2
+   * - PLAN_SWITCH
+     - BUSY clear
+     - 9
+     - 2
+   * - An accepted ENABLE = 1
+     - BUSY clear
+     - 9 or 10
+     - 2
+   * - ``rst_ring_n`` rising
+     - BUSY clear
+     - 6, or 7 after a reset of only two cycles (the node serves packets from the fourth edge)
+     - 2
+   * - ``rst_bb_n`` or ``rst_dsm_n`` falling
+     - BUSY set
+     - 3 or 4
+     - 1
+   * - ``rst_bb_n`` or ``rst_dsm_n`` rising, after a reset longer than the hub's handshake
+     - BUSY clear
+     - 6 or 7; a shorter reset clears BUSY 9 or 10 cycles after it fell
+     - 2
+
+The figures for table commands, switches and starts count from the clk_ring
+edge that takes the command's byte. A start's BUSY outlasts the bytes that
+can follow the enabling write, so a PLAN_SWITCH in the same or the next
+packet is ignored.
 
 Outcomes when requests meet
 ---------------------------
@@ -280,6 +356,10 @@ Outcomes when requests meet
      - Ignored, and DROPPED_WRITES counts one for every byte. STAGING keeps its word, because a table command in flight takes its data from STAGING directly.
    * - PLAN_SWITCH while the channel is disabled
      - Ignored. The next enable uses PLAN_INDEX.
+   * - PLAN_SWITCH to a channel stopped by an underflow or overflow
+     - Served as on a running channel, and BUSY clears. Table commands are treated as for any enabled channel.
+   * - TABLE_SEL or TABLE_ADDR written while a table command runs
+     - The command keeps the table and address it was given. TABLE_ADDR then holds the written value.
    * - Plan switch against traffic
      - FCW, PHASE and GAIN change from one sample to the next, and the notch from the matching modulator step; no sample is lost or repeated.
    * - ENABLE written while BUSY (reset hub busy or a start in progress)
@@ -308,8 +388,8 @@ Outcomes when requests meet
      - Not possible; a packet either writes or reads.
    * - Two nodes addressed by one packet
      - Not possible; a packet has one node number.
-   * - A request in the first cycle after a reset ends
-     - A ring packet that starts in the first cycle after ``rst_ring_n`` ends is discarded, since the node has not yet seen an idle cycle. A packet that starts after an idle cycle is served. ENABLE is ignored until BUSY clears.
+   * - A request soon after ``rst_ring_n`` rises
+     - The node's reset ends at the second or third rising clk_ring edge after ``rst_ring_n`` rises, through its two-flop synchronizer, and the node then needs one idle cycle of its own. A packet that follows at least four idle clk_ring cycles after the release is served; one that starts earlier may be discarded. ENABLE is ignored until BUSY clears.
 
 Reset of one domain alone
 -------------------------
@@ -326,8 +406,9 @@ Reset of one domain alone
    * - ``rst_dsm_n``
      - As ``rst_bb_n``. The pulse outputs read 0000 from the third clk_dsm edge after ``rst_dsm_n`` falls, because the reset passes a two-flop synchronizer and the outputs are registered.
 
-Tables keep their contents through every reset. The model's state after any
-reset is that of a disabled channel.
+Tables keep their contents through every reset. A reset sets neither
+UNDERFLOW nor OVERFLOW. The model's state after any reset is that of a
+disabled channel.
 
 In capture mode each reset is taken at the capture pulses of its domain, so
 ``rst_dsm_n`` held low from before a request clears the pulse outputs at the

@@ -567,6 +567,11 @@ step 0 when the FIFO level reaches 16, with tag 0 in force and both modulators
 at their start values. Every enable therefore starts from the selected plan,
 whatever plans or resets came before.
 
+A start uses PLAN_INDEX, PB_START and PB_END as they stand at the enabling
+write. These registers are not blocked by BUSY, so a later write, in the
+same packet too, acts at the next start (PLAN_INDEX also at the next
+switch).
+
 Writing ENABLE = 0 stops the channel. Both sides stop at their next cycle,
 flush the FIFO and hold the pulse outputs at 0000. Settings written while a
 channel runs take effect at its next enable.
@@ -603,7 +608,10 @@ disables both channels and clears every crossing:
    clears ENABLE of both channels and acknowledges. A ring reset sets the
    ring's own request in the same way.
 3. The request clears when the acknowledgement arrives, and the hub releases
-   once every request and acknowledgement is low again.
+   once every request and acknowledgement is low again. A reset that ends
+   while its own domain still sees the hub busy is covered by that hold: its
+   request clears at once, and BUSY may clear with the earlier reset's
+   handshake.
 4. While the hub is busy every domain holds its crossing logic cleared: both
    ends of every handshake, both FIFO pointers, and the fast sides'
    settings copies. STATUS.BUSY reads 1 and ENABLE writes are ignored.
@@ -1338,8 +1346,13 @@ chains of buffers. A pin more than 15 um from its leaf (the north band's
 clock pins face the die edge, about 40 um from the rows) takes its clock one
 level higher to pay for the wire.
 
-The FIFO read side starts at a level of 16 of 32 words, so the level may
-wander by 16 words (28 ns of phase) before an overflow or underflow. The Gray
+The FIFO read side starts once its view of the level reaches 16 of 32 words,
+so the true level is then 16 or 17, and the write side judges a full FIFO
+against a read pointer seen through two clk_bb flops. The level may
+therefore drift by at least 13 words while clk_dsm runs slow before an
+overflow (23.1 ns of phase at 1.125 GHz, 21.7 ns at 1.2 GHz), and by at
+least 15 words while it runs fast before an underflow (26.7 ns and 25.0 ns).
+The Gray
 pointers and every other synchronizer input are bounded to one clk_dsm period
 (888.9 ps), so the bits of one pointer value reach the first stage within one
 read-clock period of each other. Held data is bounded to one period of the
