@@ -134,7 +134,8 @@ ci-fixes-equiv:
 
 # Views of 1.5, whose abstract must equal 1.4's
 fixes-handoff: gated-handoff fixes-gds
-	$(FIXES_MAKE) gated-handoff GATED_HANDOFF_AFTER= GATED_HANDOFF_REFERENCE=$(GATED_HANDOFF_DIR)/rueda_dtx.lef
+	$(FIXES_MAKE) gated-handoff GATED_HANDOFF_AFTER= GATED_HANDOFF_LAYOUT= \
+	  GATED_HANDOFF_REFERENCE=$(GATED_HANDOFF_DIR)/rueda_dtx.lef
 
 ifndef ECO_HANDOFF_PASS
 handoff: fixes-handoff

@@ -204,8 +204,9 @@ ci-gated-equiv: $(GATED_DESIGN_JSON) $(GATED_COPY) ci-gated-place
 # since 1.4 keeps 1.3's pins and outline.
 GATED_HANDOFF_DIR ?= $(GATED_BUILD)/handoff
 GATED_HANDOFF_AFTER ?= mute-handoff
+GATED_HANDOFF_LAYOUT ?= gated-gds
 GATED_HANDOFF_REFERENCE ?= $(MUTE_HANDOFF_DIR)/rueda_dtx.lef
-gated-handoff: $(GATED_DESIGN_JSON) $(GATED_HANDOFF_AFTER) gated-gds
+gated-handoff: $(GATED_DESIGN_JSON) $(GATED_HANDOFF_AFTER) $(GATED_HANDOFF_LAYOUT)
 	$(GATED_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(GATED_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(GATED_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(GATED_PNR_DIR)/final.gds) \
 	  HANDOFF_REFERENCE_LEF=$(GATED_HANDOFF_REFERENCE)
