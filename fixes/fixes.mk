@@ -21,8 +21,11 @@ FIXES_MAKE = $(MAKE) --no-print-directory GATED_BUILD=$(FIXES_BUILD) GATED_CONFI
   fixes-repair fixes-layout fixes-gds fixes-checks fixes-image signoff-fixes release-fixes ci-fixes ci-fixes-equiv \
   fixes-handoff
 
-fixes-src fixes-design fixes-synth fixes-equiv:
+fixes-src fixes-design fixes-synth:
 	$(FIXES_MAKE) $(patsubst fixes-%,gated-%,$@)
+
+fixes-equiv: fixes-synth
+	$(FIXES_MAKE) gated-equiv
 
 # Netlist patch
 # The registers whose next state the mend touches are the four sticky status
@@ -129,8 +132,10 @@ release-fixes: gated-gds fixes-gds
 ci-fixes:
 	$(FIXES_MAKE) ci-gated GATED_CI_GROUPS=lock,design,bench,faults
 
-ci-fixes-equiv:
-	$(FIXES_MAKE) gated-equiv
+# The two share the copy, which a sub-make writes, so they run one after the
+# other.
+ci-fixes-equiv: ci-fixes
+	$(MAKE) --no-print-directory fixes-equiv
 
 # Views of 1.5, whose abstract must equal 1.4's
 fixes-handoff: gated-handoff fixes-gds
