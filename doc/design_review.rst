@@ -19,6 +19,8 @@ read against the requirements, the specification and the grade's files
 before its patches were written, and that reading added M1 to M5. The plan
 of the clock gating (release 1.4, a new layout of the grade) was read in the
 same way before its RTL patch was written, and that reading added K1 to K4.
+Three faults of the finished release 1.4, two in the ring node and one in
+the shift-mode constraints, added F1 to F3, which release 1.5 fixes.
 Where a test
 is named it is a run of the top-level testbench (``+test=NAME``) or an
 analysis of the reference model (``model/NAME.py``); the results are in the
@@ -445,3 +447,46 @@ run records and in the model document.
      - Sign-off ``power`` with the window on both layouts
        (``make power-window``, ``power-signoff-window``); the goal row of the
        configuration.
+   * - F1
+     - Channel A streams with one gap, and ENABLE = 0 is written so that
+       the stop lands up to about 12 clk_dsm cycles after the step that uses
+       the gap word left the port. The status round that carries GAP reaches
+       the ring node after ENABLE has fallen, and the node recorded events
+       only while ENABLE was set, so STATUS read 0x00. OVERLOAD was lost in
+       the same way after an overload clear. Releases 1.0 to 1.4.
+     - medium
+     - The four sticky bits take every event that arrives, whether the
+       channel is enabled or not. Rounds in flight while the reset hub holds
+       the node are dropped, and the overflow edge detector is held at 1
+       through a hold, so a FIFO overflow flag that stands across a reset of
+       another domain is not taken as a new event.
+     - Bench run ``fifo`` (stops swept over the clk_dsm cycles around a gap
+       word's step and around an overload clear), and the fault that puts
+       1.4's status block back.
+   * - F2
+     - A write packet 0x03 0x0B 0x01 0xEE 0xA1 0x29 issues TABLE_CMD = 1 and
+       runs on to three undefined addresses. The data byte after TABLE_CMD
+       falls into the cycle in which the address steps, and the step was the
+       else branch of the register write, so TABLE_ADDR stayed where it was
+       and the next command wrote the same word. Reads that ran on did the
+       same. Releases 1.0 to 1.4.
+     - medium
+     - The table address steps in its own statement, whatever byte the
+       cycle carries.
+     - Bench run ``tables`` (a write and two reads that run on, both
+       channels, playback and band-plan tables), and the fault that puts
+       1.4's address step back.
+   * - F3
+     - The shift constraints hold scan_en, and so the test enable of every
+       data clock gate, at 1. A timer that passes no clock edge through a
+       gate whose enable is a constant 1, as one reading the kit's Liberty
+       does, leaves the 2,830 registers behind the gates untimed in shift.
+       That holds for the flow's shift scenes and for the shift SDC of the
+       hand-off. Sign-off's own shift sessions timed them.
+     - medium
+     - In the shift constraints of the gated design the gates' test enable
+       is held at 0 with the functional enable free, which times the same
+       cells and edges.
+     - Sign-off ``slack`` in shift with ``constraints/gated/shift.sdc``
+       (the same endpoints as before, run record "Release 1.5"); the
+       hand-off's shift SDC.

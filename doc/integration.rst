@@ -199,6 +199,47 @@ gated-handoff``, in ``build/gated/handoff``.
      - unchanged. Playback is armed only at a start that selects it, which
        no port shows
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the ring node's sticky status and table
+address mended (design review F1 and F2), built as an ECO on 1.4's routed
+database, and with the shift constraints of the gated design timing the
+registers behind the data clock gates (F3). It drops into 1.4's place: the
+configuration ``rueda_dtx_g12-fixes`` holds ports, pins, pin order, outline,
+placement and clock trees to 1.4's DEF, and ``make fixes-handoff`` compares
+its abstract with 1.4's. The figures come from the build of the commit that
+the README's release 1.5 section names (run record "Release 1.5"), and the
+views from ``make fixes-handoff``, in ``build/fixes/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 against 1.4
+   * - Cells
+     - 95 added in the ring domain (83 gates and 12 hold buffers), 79 removed,
+       none moved or resized
+   * - Timing views, netlist, SPEF, GDS
+     - new; the base layers change, so the mask set is new and 1.4's views
+       must not be used with 1.5
+   * - Shift constraints
+     - the shift SDC holds the test enable (SE) of every data clock gate
+       (``*.u_gate_*.u_icg``) at 0 with the functional enable free, so a
+       timer that passes no edge through a gate whose enable is a constant 1
+       still times the registers behind the gates. 1.4's shift SDC leaves
+       them untimed in such a timer
+   * - Power, mean clock arrival, scan chains, spare cells
+     - 1.4's; the chains hold the same flops in the same order, but the
+       patterns must be generated again for the changed cones of the ring
+       nodes
+   * - Pins, pin order, outline, supply pins, M7 reservation, abstract
+     - unchanged (sign-off ``frozen``, abstract comparison of
+       ``make fixes-handoff``)
+   * - Register map, software
+     - unchanged. STATUS keeps an event whose status arrives after a stop,
+       and a table command in a packet that runs on steps the table address
+
 Views
 -----
 

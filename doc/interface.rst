@@ -261,7 +261,9 @@ Address bits above the table's size are ignored: the sine table uses
 RUNNING is 1 from the first sample written into the FIFO until the channel is
 disabled or stopped by an underflow or overflow. UNDERFLOW, OVERFLOW, GAP and
 OVERLOAD are sticky: GAP is set when clk_dsm reads a word whose gap flag is
-set. BUSY is 1 while a table command or a plan switch is in progress, while the
+set. Only STATUS_CLEAR and a reset clear them. Writing ENABLE = 0 is not a
+clear, and an event that happened before the stop is recorded even when its
+status reaches the ring domain after ENABLE has fallen. BUSY is 1 while a table command or a plan switch is in progress, while the
 channel is starting, and while the reset hub is busy.
 
 Latencies

@@ -236,3 +236,21 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 79,689, 57.6%
+   * - :doc:`r15-release-1.5`
+     - first attempt: 1.4's flow from synthesis on the mended copy (first RTL patch, working tree on 5c743e7)
+     - sign-off slack, power and clocks (``--only``): power 98.834 mW over the window, above the goal of 98.231 mW
+     - +13.2 (worst of all clocks)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 80,872, 58.3%
+   * - :doc:`r15-release-1.5`
+     - 1ed4962 layout (release 1.5, ECO on 1.4's routed database)
+     - sign-off of rueda_dtx_g12-fixes, whole (``--record``): SIGNOFF PASS, 97.714 mW
+     - +11.1 (worst of all clocks)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 79,705, 57.6% (95 cells added, 79 removed)

@@ -41,6 +41,20 @@ rueda_dtx_g12,setup_slack_ns,0.01311
 rueda_dtx_g12,synth_cells,71293
 rueda_dtx_g12,timed_endpoints,68077
 rueda_dtx_g12,wire_length_um,372598
+rueda_dtx_g12-fixes,bench_samples_per_kcycle,1000
+rueda_dtx_g12-fixes,cell_area_um2,11818.8
+rueda_dtx_g12-fixes,core_area_um2,33260.1
+rueda_dtx_g12-fixes,die_area_um2,35540.7
+rueda_dtx_g12-fixes,excepted_endpoints,2646
+rueda_dtx_g12-fixes,exceptions,33
+rueda_dtx_g12-fixes,hold_slack_ns,0.008194
+rueda_dtx_g12-fixes,max_delays_ns,12.4999
+rueda_dtx_g12-fixes,period_ns,0.8333
+rueda_dtx_g12-fixes,power_mw,97.7136
+rueda_dtx_g12-fixes,setup_slack_ns,0.011088
+rueda_dtx_g12-fixes,synth_cells,72288
+rueda_dtx_g12-fixes,timed_endpoints,68437
+rueda_dtx_g12-fixes,wire_length_um,389725
 rueda_dtx_g12-gated,bench_samples_per_kcycle,1000
 rueda_dtx_g12-gated,cell_area_um2,11817.9
 rueda_dtx_g12-gated,core_area_um2,33260.1
