@@ -213,11 +213,47 @@ the gap word's step (STATUS 0x00 where 0x08 was expected) and the second the
 ``tables`` run at TABLE_ADDR 0x2E1 where 0x2E2 was expected. The other nine
 faults were caught as on 1.4.
 
+Clean clone
+-----------
+
+In a fresh clone of 5358364 with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff-fixes``
+     - 1.4's layout and the ECO byte for byte as in the working build; every
+       project check passed; sign-off 29 checks passed and ``record``
+       failed, since the rows came in a later commit
+     - 61 min
+   * - ``make release-fixes``, the clone brought to 8db996d
+     - SIGNOFF PASS, 30 checks, ``record`` 16 of 16
+     - 22 min
+   * - ``make fixes-handoff``
+     - layouts of 1.0 to 1.3 and views of all six releases read back, 1.5's
+       abstract equal to 1.4's and its shift SDC with the 56 test enables
+       at 0
+     - 30 min
+
+The DEF, netlists, SPEF and synthesized netlists of 1.0 to 1.5, 1.1's and
+1.5's netlist patches and 1.3's edits and spare map are byte-identical with
+the working build, which built 1.2 to 1.4 from the make files of 5c743e7, so
+the variables that 1.4's recipes gained change none of them. The GDS files
+match once their date records are zeroed. The machine's used memory peaked
+at 33.7 GB while this run, ``.ci/run`` and the project's checks shared it.
+``.ci/run`` passed in a fresh clone of ce13122 with an empty HOME in 14.3
+minutes.
+
 Not checked, or thin
 --------------------
 
 - The controller check probes registers outside the gates, as for 1.4.
 - No chip-level timing was run with the views of 1.5.
+- The sign-off runs of 1.0 to 1.4 were not repeated. Their layouts were
+  rebuilt byte for byte as above.
 - The figures of the tests above come from copies built outside the make
   flow with the first RTL patch; the sign-off bench, coverage, mutants and
   faults ran on the make flow's copy with the final one.
