@@ -464,7 +464,7 @@ run records and in the model document.
        word's step and around an overload clear), and the fault that puts
        1.4's status block back.
    * - F2
-     - A write packet 0x03 0x0B 0x01 0xEE 0xA1 0x29 issues TABLE_CMD = 1 and
+     - A write packet 0x03 0x0B 0x01 0xEE 0xA1 0x29 sends TABLE_CMD = 1 and
        runs on to three undefined addresses. The data byte after TABLE_CMD
        falls into the cycle in which the address steps, and the step was the
        else branch of the register write, so TABLE_ADDR stayed where it was
