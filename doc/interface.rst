@@ -271,11 +271,12 @@ Latencies
 
 The figures below follow from the handshakes at the 1.2 GHz grade's clocks
 (clk_dsm 833.3 ps, clk_bb 1,666.6 ps) and hold at 1.125 GHz as well, with
-clk_ring at 10 ns. A STATUS read returns the value at the clk_ring edge
-that takes its placeholder byte. Each synchronizer is counted at two cycles
-of its receiving clock. One whose input changes within the setup window of
-an edge takes one more, which adds one clk_ring cycle for each clk_ring
-synchronizer on the path, given in the last column.
+clk_ring at 10 ns, except where a row gives a figure for each clock. A
+STATUS read returns the value at the clk_ring edge that takes its
+placeholder byte. Each synchronizer is counted at two cycles of its
+receiving clock. One whose input changes within the setup window of an edge
+takes one more, which adds one clk_ring cycle for each clk_ring synchronizer
+on the path, given in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +303,8 @@ synchronizer on the path, given in the last column.
      - 0
    * - The clk_ring edge that takes an accepted ENABLE = 1
      - step 0 at the pulse outputs
-     - about 10 (93 to 102 ns)
+     - 2, then 87 to 90 clk_dsm cycles: 92.5 to 95.0 ns at 1.2 GHz, 97.3 to
+       100.0 ns at 1.125 GHz
      - 0
    * - TABLE_CMD to the band-plan table
      - BUSY clear
@@ -334,9 +336,13 @@ synchronizer on the path, given in the last column.
      - 2
 
 The figures for table commands, switches and starts count from the clk_ring
-edge that takes the command's byte. A start's BUSY outlasts the bytes that
-can follow the enabling write, so a PLAN_SWITCH in the same or the next
-packet is ignored.
+edge that takes the command's byte. A start's request leaves the ring
+domain two clk_ring cycles after that edge. Its first clk_bb edge comes 0 to
+1 clk_bb cycle later, and the phase of clk_dsm against clk_bb adds 0 to 1
+clk_dsm cycle at the load handshake and the FIFO, so step 0 comes 87 to 90
+clk_dsm cycles after the request. A start's BUSY outlasts the bytes that can
+follow the enabling write, so a PLAN_SWITCH in the same or the next packet
+is ignored.
 
 Outcomes when requests meet
 ---------------------------
