@@ -33,12 +33,13 @@ include mute/mute.mk
 include gated/gated.mk
 include tools/gated.mk
 include fixes/fixes.mk
+include mend/mend.mk
 include power/power.mk
 include tests/gating/gating.mk
 
 .PHONY: all ci ci-place ci-signoff ci-equiv floorplan pdn scan-swap global-place scan-stitch place \
         cts global-route route eco final gds check-layout layout-image signoff-early \
-        signoff-layout signoff clean-pnr
+        signoff-layout signoff-base signoff handoff clean-pnr
 
 all: gds check-layout
 
@@ -147,7 +148,8 @@ signoff-early: $(PNR_DIR)/$(EARLY_STAGE).odb
 # through scan stitching with the same checks, and the equivalence of its
 # synthesized netlist with the reference, gates read as enables. Release 1.5
 # adds its lock, design, bench and faults checks, and its flow through scan
-# stitching with the same equivalence checks as 1.4.
+# stitching with the same equivalence checks as 1.4. Release 1.6 adds its
+# lock, design, bench and faults checks.
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_GROUPS) --out build/signoff-ci
@@ -160,30 +162,34 @@ ci-equiv: $(PNR_DIR)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_scan_stitch.v EQUIV_DIR=$(PNR_DIR)/equiv
 
 ci: ci-signoff ci-place ci-equiv ci-polarity ci-g12 ci-g12-place ci-mute ci-gated ci-gated-place ci-gated-equiv \
-  ci-fixes ci-fixes-equiv
+  ci-fixes ci-fixes-equiv ci-mend
 
 # Sign-off
 # signoff-layout runs the layout and timing groups alone, which takes a
-# fraction of the memory of a whole run. signoff builds everything to GDS,
-# then runs the whole sign-off, the project's own checks and the floorplan and
-# scan targets on the final layout, then the same on the polarity ECO, on
-# the 1.2 GHz grade, on its overload mute fix, on its clock-gated layout and
-# on release 1.5's, and fails if any of them failed.
+# fraction of the memory of a whole run. signoff builds the two releases on
+# offer, 1.6 and 1.5, with the layouts that they start from, to GDS, then
+# runs the whole sign-off and the project's own checks on each, and fails if
+# any of them failed. signoff-base does the same for 1.0's layout.
 LAYOUT_GROUPS ?= slack,electrical,clocks,placement,macros,grid,routing
 signoff-layout: $(PNR_DIR)/final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff-layout
 
-signoff: $(PNR_DIR)/final.gds
+signoff-base: $(PNR_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(CHECK_LAYOUT) $(PNR_DIR)/final.def || status=1; \
-	$(MAKE) signoff-polarity || status=1; \
-	$(MAKE) signoff-g12 || status=1; \
-	$(MAKE) signoff-mute || status=1; \
-	$(MAKE) signoff-gated || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-mend || status=1; \
 	$(MAKE) signoff-fixes || status=1; \
 	exit $$status
+
+# Views of the releases on offer, 1.6 in build/mend/handoff and 1.5 in
+# build/fixes/handoff
+handoff: mend-handoff fixes-handoff
 
 # Model analyses outside CI
 .PHONY: model-analysis

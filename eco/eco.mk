@@ -68,9 +68,10 @@ ECO_BASE_ODB ?= $(abspath $(PNR_DIR)/final.odb)
 ECO_BASE_NETLIST ?= $(abspath $(PNR_DIR)/final.v)
 ECO_PATCH_JSON ?= $(ECO_BUILD)/patch.json
 ECO_CHANGED ?= u_chan_*.u_node.ring_out[[]3]* u_chan_*.u_out.pulse*
+ECO_PATCH_OPTIONS ?=
 ECO_DERIVE = $(PYTHON) eco/derive_patch.py --layout $(ECO_BASE_NETLIST) --new $(ECO_SYN_DIR)/rueda_dtx.v \
   --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') \
-  -o $(ECO_PATCH_JSON).new
+  $(ECO_PATCH_OPTIONS) -o $(ECO_PATCH_JSON).new
 
 $(ECO_BUILD)/patch.stamp: $(ECO_BASE_NETLIST) $(ECO_SYN_DIR)/rueda_dtx.v eco/derive_patch.py \
     $(if $(wildcard $(ECO_PATCH_JSON)),,eco-force)
@@ -180,9 +181,6 @@ ci-polarity: $(ECO_SRC)/design.json
 ECO_HANDOFF_DIR ?= $(ECO_BUILD)/handoff
 eco-handoff: gds
 	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/final.gds
-	$(MAKE) --no-print-directory handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(ECO_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(ECO_PNR_DIR)/final.gds)
 
-ifndef ECO_HANDOFF_PASS
-handoff: eco-handoff
-endif

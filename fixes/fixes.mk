@@ -137,11 +137,9 @@ ci-fixes:
 ci-fixes-equiv: ci-fixes
 	$(MAKE) --no-print-directory fixes-equiv
 
-# Views of 1.5, whose abstract must equal 1.4's
-fixes-handoff: gated-handoff fixes-gds
-	$(FIXES_MAKE) gated-handoff GATED_HANDOFF_AFTER= GATED_HANDOFF_LAYOUT= \
-	  GATED_HANDOFF_REFERENCE=$(GATED_HANDOFF_DIR)/rueda_dtx.lef
+# Views of 1.5
+# Release 1.6's views are held to this abstract (mend/mend.mk).
+FIXES_HANDOFF_DIR ?= $(FIXES_BUILD)/handoff
+fixes-handoff: fixes-gds
+	$(FIXES_MAKE) gated-handoff GATED_HANDOFF_AFTER= GATED_HANDOFF_LAYOUT= GATED_HANDOFF_REFERENCE=
 
-ifndef ECO_HANDOFF_PASS
-handoff: fixes-handoff
-endif

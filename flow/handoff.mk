@@ -19,9 +19,9 @@ CHECK_STA ?= sta -no_splash -threads 4 -exit
 
 export HANDOFF_DIR HANDOFF_ODB
 
-.PHONY: handoff handoff-check
+.PHONY: handoff-views handoff-check
 
-handoff: $(HANDOFF_DIR)/rueda_dtx.gds $(HANDOFF_SPEF) $(HANDOFF_SDC) handoff-check
+handoff-views: $(HANDOFF_DIR)/rueda_dtx.gds $(HANDOFF_SPEF) $(HANDOFF_SDC) handoff-check
 
 # A GDS older than the database belongs to an earlier layout.
 $(HANDOFF_DIR)/rueda_dtx.gds: $(HANDOFF_GDS) $(HANDOFF_ODB)

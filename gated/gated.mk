@@ -207,13 +207,10 @@ GATED_HANDOFF_AFTER ?= mute-handoff
 GATED_HANDOFF_LAYOUT ?= gated-gds
 GATED_HANDOFF_REFERENCE ?= $(MUTE_HANDOFF_DIR)/rueda_dtx.lef
 gated-handoff: $(GATED_DESIGN_JSON) $(GATED_HANDOFF_AFTER) $(GATED_HANDOFF_LAYOUT)
-	$(GATED_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(GATED_HANDOFF_DIR) \
+	$(GATED_MAKE) handoff-views HANDOFF_DIR=$(GATED_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(GATED_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(GATED_PNR_DIR)/final.gds) \
 	  HANDOFF_REFERENCE_LEF=$(GATED_HANDOFF_REFERENCE)
 
-ifndef ECO_HANDOFF_PASS
-handoff: gated-handoff
-endif
 
 .PHONY: gated-checks gated-image signoff-gated release-gated ci-gated ci-gated-place ci-gated-equiv gated-handoff
 

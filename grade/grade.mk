@@ -127,10 +127,7 @@ ci-g12-place: $(G12_DESIGN_JSON)
 # release 1.1's, so the grade takes 1.1's place in the chip.
 G12_HANDOFF_DIR ?= $(G12_BUILD)/handoff
 g12-handoff: $(G12_DESIGN_JSON) eco-handoff g12-gds
-	$(G12_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(G12_HANDOFF_DIR) \
+	$(G12_MAKE) handoff-views HANDOFF_DIR=$(G12_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(G12_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(G12_PNR_DIR)/final.gds) \
 	  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF_DIR)/rueda_dtx.lef
 
-ifndef ECO_HANDOFF_PASS
-handoff: g12-handoff
-endif

@@ -219,13 +219,10 @@ ci-mute: $(MUTE_DESIGN_JSON)
 MUTE_HANDOFF_DIR ?= $(MUTE_BUILD)/handoff
 mute-handoff: $(MUTE_DESIGN_JSON) g12-handoff
 	$(MAKE) --no-print-directory $(MUTE_PNR_DIR)/final.gds
-	$(MUTE_MAKE) handoff ECO_HANDOFF_PASS=1 HANDOFF_DIR=$(MUTE_HANDOFF_DIR) \
+	$(MUTE_MAKE) handoff-views HANDOFF_DIR=$(MUTE_HANDOFF_DIR) \
 	  HANDOFF_ODB=$(abspath $(MUTE_PNR_DIR)/final.odb) HANDOFF_GDS=$(abspath $(MUTE_PNR_DIR)/final.gds) \
 	  HANDOFF_REFERENCE_LEF=$(G12_HANDOFF_DIR)/rueda_dtx.lef
 
-ifndef ECO_HANDOFF_PASS
-handoff: mute-handoff
-endif
 
 .PHONY: signoff-mute release-mute ci-mute mute-handoff
 
