@@ -121,30 +121,97 @@ proc delay_pins {found} {
     return [list $buffers $nets]
 }
 
+# Slew
+# A routed net that the patch gave new loads can pass the slew limit on its
+# old driver. Its new loads then move behind one buffer at their center.
+set slew_buffer BUFx4_ASAP7_75t_R
+proc slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "slew miss at $name, which is no cell pin"
+        }
+        lappend nets [get_name [get_nets -of_objects $pin]]
+    }
+    return [lsort -unique $nets]
+}
+
+proc split_loads {nets} {
+    set buffers {}
+    set touched {}
+    foreach name $nets {
+        set loads {}
+        set x 0
+        set y 0
+        foreach iterm [[find_net $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [$inst getName] in $::patch_cells} {
+                lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+                lassign [center $inst] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+        }
+        if {![llength $loads]} {
+            error "slew miss on net $name with no new load to move"
+        }
+        puts "ECO: slew miss on net $name, [llength $loads] new loads moved behind a buffer"
+        set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins [get_pins $loads] \
+                        -buffer_name eco_slew -net_name eco_slew_net]
+        set inst [find_inst [expr {[catch {$buffer getName} buffer_name] ? [get_name $buffer] : $buffer_name}]]
+        place_in_gap $inst [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+        lappend buffers $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+    return [list $buffers $touched]
+}
+
 # Rounds
 # Each round fixes what the extracted wires of the last one show, places the
 # new buffers with every other cell locked, fills the rest of the cleared
-# gaps and routes the nets that changed.
+# gaps and routes the nets that changed. A round with slew misses mends only
+# those, since the new buffers change the timing.
 set swapped 0
 set buffered 0
+set split 0
 set touched {}
 for {set round 1} {1} {incr round} {
+    set slewed [slew_nets]
     set late [misses max $change_setup_margin]
     set early [misses min $change_hold_margin]
-    if {![dict size $late] && ![dict size $early]} {
+    if {![llength $slewed] && ![dict size $late] && ![dict size $early]} {
         break
     }
     if {$round > 4} {
         error "misses left after four rounds of repair"
     }
     global_route -start_incremental
-    if {[dict size $late]} {
-        incr swapped [speed_up $late]
-    }
     set nets {}
-    if {[dict size $early]} {
-        lassign [delay_pins $early] buffers nets
-        incr buffered [llength $buffers]
+    set buffers {}
+    if {[llength $slewed]} {
+        lassign [split_loads $slewed] buffers nets
+        incr split [llength $buffers]
+    } else {
+        if {[dict size $late]} {
+            incr swapped [speed_up $late]
+        }
+        if {[dict size $early]} {
+            lassign [delay_pins $early] buffers nets
+            incr buffered [llength $buffers]
+        }
+    }
+    if {[llength $buffers]} {
         set shifted [legalize $buffers]
         puts "ECO: $shifted repair cells moved by the legalizer"
         filler_placement -prefix $filler_prefix $filler_cells
@@ -167,6 +234,6 @@ for {set round 1} {1} {incr round} {
     save_stage 3_repair
     extract_stage_parasitics 3_repair
 }
-puts "ECO: $swapped threshold swaps of new cells for setup, $buffered hold buffers"
+puts "ECO: $swapped threshold swaps of new cells for setup, $buffered hold buffers, $split slew buffers"
 write_net_list 3_repair $touched
 report_eco_slack ECO
