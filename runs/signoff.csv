@@ -13,6 +13,20 @@ rueda_dtx,setup_slack_ns,0.022422
 rueda_dtx,synth_cells,72343
 rueda_dtx,timed_endpoints,68041
 rueda_dtx,wire_length_um,375451
+rueda_dtx-fixes,bench_samples_per_kcycle,1000
+rueda_dtx-fixes,cell_area_um2,11647.6
+rueda_dtx-fixes,core_area_um2,33260.1
+rueda_dtx-fixes,die_area_um2,35540.7
+rueda_dtx-fixes,excepted_endpoints,2630
+rueda_dtx-fixes,exceptions,32
+rueda_dtx-fixes,hold_slack_ns,0.009372
+rueda_dtx-fixes,max_delays_ns,12.6667
+rueda_dtx-fixes,period_ns,0.8889
+rueda_dtx-fixes,power_mw,93.6083
+rueda_dtx-fixes,setup_slack_ns,0.022412
+rueda_dtx-fixes,synth_cells,73479
+rueda_dtx-fixes,timed_endpoints,68077
+rueda_dtx-fixes,wire_length_um,378315
 rueda_dtx-polarity,bench_samples_per_kcycle,1000
 rueda_dtx-polarity,cell_area_um2,11646.9
 rueda_dtx-polarity,core_area_um2,33260.1
