@@ -20,9 +20,9 @@ before its patches were written, and that reading added M1 to M5. The plan
 of the clock gating (release 1.4, a new layout of the grade) was read in the
 same way before its RTL patch was written, and that reading added K1 to K4.
 Three faults of the finished release 1.4, two in the ring node and one in
-the shift-mode constraints, added F1 to F3, which release 1.5 fixes.
-Where a test
-is named it is a run of the top-level testbench (``+test=NAME``) or an
+the shift-mode constraints, added F1 to F3. Release 1.5 fixes all three in
+1.4, and release 1.6 fixes F1 and F2 in 1.1, which has no clock gates.
+Where a test is named it is a run of the top-level testbench (``+test=NAME``) or an
 analysis of the reference model (``model/NAME.py``); the results are in the
 run records and in the model document.
 
@@ -456,13 +456,12 @@ run records and in the model document.
        the same way after an overload clear. Releases 1.0 to 1.4.
      - medium
      - The four sticky bits take every event that arrives, whether the
-       channel is enabled or not. Rounds in flight while the reset hub holds
-       the node are dropped, and the overflow edge detector is held at 1
-       through a hold, so a FIFO overflow flag that stands across a reset of
-       another domain is not taken as a new event.
+       channel is enabled or not, except while the reset hub holds the node.
+       A FIFO overflow flag that stands when a hold begins is cleared on the
+       clk_bb side during the hold, so no edge is left to take after it.
      - Bench run ``fifo`` (stops swept over the clk_dsm cycles around a gap
-       word's step and around an overload clear), and the fault that puts
-       1.4's status block back.
+       word's step and around an overload clear), and the faults that put
+       1.4's status block back into 1.5 and 1.1's into 1.6.
    * - F2
      - A write packet 0x03 0x0B 0x01 0xEE 0xA1 0x29 sends TABLE_CMD = 1 and
        runs on to three undefined addresses. The data byte after TABLE_CMD
@@ -474,8 +473,8 @@ run records and in the model document.
      - The table address steps in its own statement, whatever byte the
        cycle carries.
      - Bench run ``tables`` (a write and two reads that run on, both
-       channels, playback and band-plan tables), and the fault that puts
-       1.4's address step back.
+       channels, playback and band-plan tables), and the faults that put
+       1.4's address step back into 1.5 and 1.1's into 1.6.
    * - F3
      - The shift constraints hold scan_en, and so the test enable of every
        data clock gate, at 1. A timer that passes no clock edge through a

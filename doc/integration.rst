@@ -8,13 +8,26 @@ every third M7 track over it is left free for the chip's clock and bus
 routes. This page collects what the chip level must provide and what it may
 rely on. Ports, registers and their behaviour are in the interface document.
 
+Two releases are on offer. A chip that runs clk_dsm at 1.125 GHz takes
+release 1.6, and one that runs it at 1.2 GHz takes release 1.5. Either takes
+the same place: pins, pin order, outline, supply pins, M7 reservation and
+abstract are the same. Releases 1.0 to 1.4 are withdrawn and not for use,
+because each has the two ring-node faults that 1.5 and 1.6 mend (design
+review F1 and F2), and the hand-off no longer delivers them. Release 1.6 is
+an ECO of 1.1, which is an ECO of 1.0, and release 1.5 is an ECO of 1.4,
+which follows 1.2 and 1.3. The sections below therefore give each release
+against the one before it, and a withdrawn release's section says what the
+release on offer inherits from it.
+
 The figures below are those of the routed layout of release 1.0, built by
 ``make signoff`` from commit f9e50e5 in a clean checkout (run records,
 "Closure run" and "Release 1.0"). Pins, straps and tracks are read from its
-DEF and the technology LEF.
+DEF and the technology LEF, and they hold for every release.
 
 Release 1.1
 -----------
+
+Withdrawn and not for use. Release 1.6 keeps what this section gives.
 
 Release 1.1 adds the output polarity INVERT (``CTRL[3]``) as an ECO on the
 routed database of 1.0, and everything below holds for both releases unless
@@ -22,10 +35,9 @@ this section says otherwise. The outline, pins, pin order, supply straps, M7
 reservation and the placement of every 1.0 cell are those of 1.0, as the
 sign-off configuration ``rueda_dtx-polarity`` checks against 1.0's DEF. The
 ECO adds 50 cells (six flops, 43 gates and one hold buffer) in gaps opened by
-removing fillers, and routes 113 nets again. ``make handoff`` writes the
-views of both releases, 1.1's into ``build/eco/handoff``, and reads each set
-back; the figures in this section come from that run on the build of commit
-a98ecd9.
+removing fillers, and routes 113 nets again. ``make eco-handoff`` writes
+1.1's views into ``build/eco/handoff`` and reads them back; the figures in
+this section come from that run on the build of commit a98ecd9.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +73,8 @@ a98ecd9.
 
 Release 1.2
 -----------
+
+Withdrawn and not for use. Release 1.5 keeps what this section gives.
 
 Release 1.2 is a faster grade of 1.1: clk_dsm at 1.2 GHz (833.3 ps) from the
 PHY's PLL and clk_bb at 600 MHz (1,666.6 ps) from the DFE, so 600 MS/s per
@@ -115,6 +129,8 @@ the 1.2 GHz grade"), and the views from ``make g12-handoff`` on it, in
 Release 1.3
 -----------
 
+Withdrawn and not for use. Release 1.5 keeps what this section gives.
+
 Release 1.3 adds the overload mute, OVERLOAD_MUTE in ``CTRL[4]``, to the
 1.2 GHz grade as a metal-only fix on 1.2's routed database: the cells are
 the spare cells of 1.2, released from their ties, and no cell is added,
@@ -160,6 +176,8 @@ as 1.2.
 
 Release 1.4
 -----------
+
+Withdrawn and not for use. Release 1.5 keeps what this section gives.
 
 Release 1.4 is a new layout of the 1.2 GHz grade with 1.3's function and
 clock gates on the SRAMs, on register groups whose loads hold for many cycles
@@ -207,8 +225,8 @@ address mended (design review F1 and F2), built as an ECO on 1.4's routed
 database, and with the shift constraints of the gated design timing the
 registers behind the data clock gates (F3). It drops into 1.4's place: the
 configuration ``rueda_dtx_g12-fixes`` holds ports, pins, pin order, outline,
-placement and clock trees to 1.4's DEF, and ``make fixes-handoff`` compares
-its abstract with 1.4's. The figures come from the build of the commit that
+placement and clock trees to 1.4's DEF, and its abstract was equal to
+1.4's in the release's own hand-off run. The figures come from the build of the commit that
 the README's release 1.5 section names (run record "Release 1.5"), and the
 views from ``make fixes-handoff``, in ``build/fixes/handoff``.
 
@@ -234,18 +252,63 @@ views from ``make fixes-handoff``, in ``build/fixes/handoff``.
        patterns must be generated again for the changed cones of the ring
        nodes
    * - Pins, pin order, outline, supply pins, M7 reservation, abstract
-     - unchanged (sign-off ``frozen``, abstract comparison of
-       ``make fixes-handoff``)
+     - unchanged (sign-off ``frozen``, the abstract comparison of the
+       release's hand-off run)
    * - Register map, software
      - unchanged. STATUS keeps an event whose status arrives after a stop,
        and a table command in a packet that runs on steps the table address
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.1 with the ring node's sticky status and table
+address mended (design review F1 and F2), built as an ECO on 1.1's routed
+database, for a chip that runs clk_dsm at 1.125 GHz. It drops into 1.1's
+place, and so into 1.5's: the configuration ``rueda_dtx-fixes`` holds ports,
+pins, pin order, outline, placement and clock trees to 1.1's DEF, and
+``make handoff`` holds its abstract to 1.5's. The figures come from the
+build of the commit that the README's release 1.6 section names (run record
+"Release 1.6, ring-node fixes at 1.125 GHz"), and the views from ``make
+handoff``, in ``build/mend/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 against 1.1
+   * - Cells
+     - 91 added in the ring domain (85 gates, 5 hold buffers and one
+       buffer for slew), 78 removed, none moved or resized
+   * - Timing views, netlist, SPEF, GDS
+     - new; the base layers change, so the mask set is new and 1.1's views
+       must not be used with 1.6. The minimum clk_ring period at SS is
+       1,707 ps (FF 972 ps), against 10 ns
+   * - Timing, power, clock trees, mean clock arrival
+     - 1.1's: worst setup +22.4 ps and hold +9.4 ps, 93.61 mW on the
+       workload run (estimate)
+   * - Scan chains
+     - the same flops in the same order; the patterns must be generated
+       again for the changed cones of the ring nodes
+   * - Pins, pin order, outline, supply pins, M7 reservation, abstract
+     - unchanged (sign-off ``frozen``; the abstract equals 1.5's in ``make
+       handoff``)
+   * - Constraints
+     - 1.1's committed constraints; as for 1.1, the written SDC goes with
+       1.6's netlist only
+   * - Register map, software
+     - 1.1's. STATUS keeps an event whose status arrives after a stop, and
+       a table command in a packet that runs on steps the table address.
+       ``CTRL[4]`` is not defined, so software written for 1.5 that uses
+       OVERLOAD_MUTE gets no mute on 1.6
 
 Views
 -----
 
 ``make handoff`` writes the views that the chip level reads, from the routed
-database and the committed constraints, into ``build/handoff``, and then
-reads the abstract and the timing views back against the netlist:
+databases and the committed constraints, for release 1.6 into
+``build/mend/handoff`` and for release 1.5 into ``build/fixes/handoff``. It
+reads the abstract and the timing views of each back against its netlist,
+and holds 1.6's abstract to 1.5's:
 
 .. list-table::
    :header-rows: 1

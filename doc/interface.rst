@@ -149,7 +149,7 @@ that writing performs an action and reading returns 0.
      - CTRL
      - rw
      - 0
-     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (release 1.1: 1 negates the pulse outputs from the next enable), [4] OVERLOAD_MUTE (release 1.3: 1 silences the channel at its first overload from the next enable)
+     - [0] ENABLE, [1] SOURCE (0 DFE, 1 playback), [2] LOOP, [3] INVERT (1 negates the pulse outputs from the next enable), [4] OVERLOAD_MUTE (release 1.5 only: 1 silences the channel at its first overload from the next enable; in release 1.6 it is not stored and reads 0)
    * - 0x01
      - PLAN_INDEX
      - rw
@@ -246,7 +246,7 @@ force cannot be read, so software that changes INVERT while a channel runs
 keeps its own record until it enables the channel again. The same holds for
 OVERLOAD_MUTE and the mute in force.
 
-On release 1.3, a channel that runs with OVERLOAD_MUTE in force and has been
+On release 1.5, a channel that runs with OVERLOAD_MUTE in force and has been
 muted reads STATUS.OVERLOAD = 1 and RUNNING = 1, and its pulse outputs read
 0000. A STATUS_CLEAR cannot hide that state, since OVERLOAD is set again
 within one status round. Software that finds OVERLOAD set on a channel with

@@ -1045,6 +1045,21 @@ registers that it changes on purpose are all in ``u_playback``: ``armed``,
 ``bank_enable``, ``ram_row``, ``ram_bank`` and ``read_bank``, which after a
 DFE start stay as a table command left them.
 
+Releases 1.5 and 1.6
+====================
+
+Releases 1.0 to 1.4 record a status event only while ENABLE is set, and step
+the table address only in a cycle without a register write (design review F1
+and F2). Release 1.5 mends both in 1.4, and release 1.6 mends both in 1.1,
+each as an ECO on that release's routed database with the same RTL change
+as a patch (``fixes/rtl.patch``, ``mend/rtl.patch``). The four sticky bits
+of STATUS take every event that arrives unless the reset hub holds the node,
+and the table address steps in the cycle of a table request whatever byte
+that cycle carries. No register is added or renamed, so the netlist patch
+replaces the cones of the sticky bits and the table address and nothing
+else. Release 1.6 is the release for a chip at 1.125 GHz and 1.5 the one
+for 1.2 GHz; the earlier releases are withdrawn.
+
 Implementation plan
 ===================
 
