@@ -337,10 +337,16 @@ on the path, given in the last column.
 
 The figures for table commands, switches and starts count from the clk_ring
 edge that takes the command's byte. A start's request leaves the ring
-domain two clk_ring cycles after that edge. Its first clk_bb edge comes 0 to
-1 clk_bb cycle later, and the phase of clk_dsm against clk_bb adds 0 to 1
-clk_dsm cycle at the load handshake and the FIFO, so step 0 comes 87 to 90
-clk_dsm cycles after the request. A start's BUSY outlasts the bytes that can
+domain two clk_ring cycles after that edge, and its first clk_bb edge comes
+0 to 1 clk_bb cycle later. From that edge, run rises after 11 clk_bb cycles
+(synchronizer, plan, load handshake and settle count), the mixer and the
+alignment write the first FIFO word 9 cycles later and the sixteenth 15
+cycles after that. clk_dsm sees the sixteenth word through its pointer
+synchronizer 1 clk_dsm cycle, plus 0 to 1 for the phase of clk_dsm against
+clk_bb, after the write, reads it out 2 cycles later, and step 0 leaves the
+interpolator, both modulators and the output register 14 cycles after that.
+That makes 87 clk_dsm cycles after the request, plus 0 to 2 for the first
+clk_bb edge and 0 to 1 for the phase. A start's BUSY outlasts the bytes that can
 follow the enabling write, so a PLAN_SWITCH in the same or the next packet
 is ignored.
 
