@@ -254,3 +254,21 @@ count. Each row links the record that explains it.
      - 0
      - 0
      - 79,705, 57.6% (95 cells added, 79 removed)
+   * - :doc:`r16-release-1.6`
+     - first layout on e85f36d (release 1.6, ECO on 1.1's routed database)
+     - sign-off of rueda_dtx-fixes, whole (``--record``): SIGNOFF FAIL, electrical (slew 345.5 ps at SS on 37 pins of one net)
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,582, 57.1% (90 cells added, 78 removed)
+   * - :doc:`r16-release-1.6`
+     - 89191d0 layout (release 1.6, with the slew round of the ECO repair)
+     - sign-off of rueda_dtx-fixes, whole (``--record``): SIGNOFF PASS, 93.608 mW
+     - +22.4 (worst of all clocks)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 77,583, 57.1% (91 cells added, 78 removed)
